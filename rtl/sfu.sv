@@ -647,6 +647,6 @@ module sfu
 
   // idle conditions
   assign engine_drained = !gate_busy && !dispatch_busy && !(|lane_busy) && !alloc_busy;
-  assign engine_quiet = engine_drained && !intake_busy && !win_busy && !sweep_busy && !mm_busy && !evt_busy && inflight_empty;
+  assign engine_quiet = !eng_rst && !clear_active && engine_drained && !intake_busy && !win_busy && !sweep_busy && !mm_busy && !evt_busy && inflight_empty;
 
 endmodule

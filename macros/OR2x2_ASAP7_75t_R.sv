@@ -1,0 +1,10 @@
+// Behavioural model of the kit's two-input OR gate, for simulation only
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule

@@ -1,0 +1,106 @@
+// Window buffer macro with its input and read-data registers and BIST collar.
+// A request in cycle g is registered at its end and reaches the macro in g+1, and read
+// data is registered at the end of g+2. rd_data holds it from g+3 until the next read.
+module sfu_win_wrap (
+  input  logic clk,
+
+  // functional access
+  input  logic acc_valid,
+  input  logic acc_write,
+  input  logic [5:0] acc_addr,
+  input  logic [255:0] acc_wdata,
+  output logic [255:0] rd_data,
+
+  // memory BIST
+  input  logic bist_clk,
+  input  logic bist_active,
+  input  logic bist_start,
+  input  logic bist_en,
+  input  logic bist_we,
+  input  logic [7:0] bist_addr,
+  input  logic bist_bit,
+  input  logic bist_bg,
+  input  logic bist_cmp,
+  output logic bist_fail,
+  output logic [7:0] bist_fail_addr
+);
+
+  localparam int WIDTH = 256;
+  localparam int DEPTH = 64;
+
+  // collar
+  logic collar_ce;
+  logic collar_we;
+  logic [5:0] collar_addr;
+  logic [WIDTH-1:0] collar_data;
+
+  sfu_bist_collar #(
+    .WIDTH  (WIDTH),
+    .DEPTH  (DEPTH),
+    .ADDR_W (6)
+  ) u_collar (
+    .bist_clk       (bist_clk),
+    .bist_active    (bist_active),
+    .bist_start     (bist_start),
+    .bist_en        (bist_en),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_bit       (bist_bit),
+    .bist_bg        (bist_bg),
+    .bist_cmp       (bist_cmp),
+    .cmd_ce         (collar_ce),
+    .cmd_we         (collar_we),
+    .cmd_addr       (collar_addr),
+    .cmd_data       (collar_data),
+    .read_data      (rd_data),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr)
+  );
+
+  // input select
+  logic next_ce;
+  logic next_we;
+  logic [5:0] next_addr;
+  logic [WIDTH-1:0] next_data;
+
+  assign next_ce = bist_active ? collar_ce : acc_valid;
+  assign next_we = bist_active ? collar_we : acc_write;
+  assign next_addr = bist_active ? collar_addr : acc_addr;
+  assign next_data = bist_active ? collar_data : acc_wdata;
+
+  // input register beside the macro
+  logic macro_ce;
+  logic macro_we;
+  logic [5:0] macro_addr;
+  logic [WIDTH-1:0] macro_data;
+
+  always_ff @(posedge clk) begin
+    macro_ce <= next_ce;
+    macro_we <= next_we;
+    macro_addr <= next_addr;
+    macro_data <= next_data;
+  end
+
+  // macro
+  logic [WIDTH-1:0] macro_rd;
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_data),
+    .rd_out  (macro_rd)
+  );
+
+  // read-data register beside the macro, shared with the collar
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    read_pending <= macro_ce && !macro_we;
+    if (read_pending) begin
+      rd_data <= macro_rd;
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/sfu_rst_sync.sv
+tests/infra/tb_rst_sync.sv
