@@ -16,6 +16,7 @@ The block is implemented flat in ASAP7 with 25 SRAM macros, full scan,
 memory BIST and an IEEE 1149.1 TAP. Ports and registers are listed in
 :doc:`interface`, and the notes for chip integration are in
 :doc:`integration`.
+The floorplan, clock tree and power grid are in :doc:`floorplan`.
 
 .. contents::
    :local:
@@ -53,15 +54,15 @@ A beat with ``meas_tuser`` high carries the whole engine configuration.
 Reserved bits are ignored and should be zero. A configuration beat has no
 window and does not count as a pixel.
 
-========  =============  ======  ==============================  ===========
-bits      field          signed  meaning                         reset value
-========  =============  ======  ==============================  ===========
-15:0      depth_gate     no      largest depth difference         256
-31:16     normal_gate    yes     least normal dot product, Q1.14  11585
-40:32     cull_conf      no      cull below this confidence       0
-55:48     cull_window    no      cull when older than this        255
-71:64     frame_stamp    no      stamp of the current frame       0
-========  =============  ======  ==============================  ===========
+============  ==============  ======  ==================================  ===========
+bits          field           signed  meaning                             reset value
+============  ==============  ======  ==================================  ===========
+15:0          depth_gate      no      largest depth difference            256
+31:16         normal_gate     yes     least normal dot product, Q1.14     11585
+40:32         cull_conf       no      cull below this confidence          0
+55:48         cull_window     no      cull when older than this           255
+71:64         frame_stamp     no      stamp of the current frame          0
+============  ==============  ======  ==================================  ===========
 
 The reset normal gate is cos 45 degrees. With ``cull_conf`` at zero the
 sweeper culls nothing.
@@ -531,7 +532,7 @@ The addresses run over 0 to 255. A macro of 64 words takes part only in
 addresses 0 to 63, which keeps each element's address order. Background 0 is
 solid (every bit equal to the element's value) and background 1 alternating
 (bit *k* is the element's value XOR *k*\ [0]). One operation takes one cycle,
-so both backgrounds take 10 x 256 x 2 = 5,120 cycles, about 5,200 with the
+so both backgrounds take 10 x 256 x 2 = 5,120 cycles, about 5,300 with the
 entry and the compare pipeline, well inside the 20,000 cycles allowed.
 
 Each collar compares read data with the expected pattern two cycles after
