@@ -2,8 +2,8 @@
 // fused record is written or it is handed to the allocator. The valid
 // candidates of each pixel are read in order of admission, one a cycle, and
 // the records are tested as they return. After the last test the lane picks
-// the best match, blends it in ten stages and writes the result back into the
-// slot, which then serves as its write buffer until the bank takes the write.
+// the best match and blends it into the slot, one field at a time, and the
+// slot then serves as its write buffer until the bank takes the write.
 module sfu_lane
   import sfu_pkg::*;
 #(
@@ -73,9 +73,18 @@ module sfu_lane
   logic [SLOT_W-1:0] fused_slot;
   logic [1:0] fused_cand;
   logic [CONF_W-1:0] fused_conf;
-  logic [2:0][RNORM_W-1:0] fused_normal;
-  logic [2:0][POS_W-1:0] fused_position;
+  logic fused_position_valid;
+  logic [SLOT_W-1:0] fused_position_slot;
+  logic [1:0] fused_position_axis;
+  logic [POS_W-1:0] fused_position;
+  logic fused_radius_valid;
+  logic [SLOT_W-1:0] fused_radius_slot;
   logic [RRAD_W-1:0] fused_radius;
+  logic fused_normal_valid;
+  logic [SLOT_W-1:0] fused_normal_slot;
+  logic [1:0] fused_normal_axis;
+  logic [RNORM_W-1:0] fused_normal;
+  logic blend_valid;
 
   // admission
   // The pixel bus is registered every cycle, so the late in_valid only sets
@@ -146,13 +155,23 @@ module sfu_lane
           slot_cand_valid[s][c] <= admit_pixel.cand[c].valid;
           slot_cand_index[s][c] <= admit_pixel.cand[c].index;
         end
-      end else if (fused_valid && fused_slot == SLOT_W'(s)) begin
-        slot_position[s] <= fused_position;
-        for (int i = 0; i < 3; i++) begin
-          slot_normal[s][i] <= MNORM_W'($signed(fused_normal[i]));
+      end else begin
+        if (blend_valid && pick_slot == SLOT_W'(s)) begin
+          slot_weight[s] <= fused_conf;
         end
-        slot_radius[s] <= fused_radius;
-        slot_weight[s] <= fused_conf;
+        for (int i = 0; i < 3; i++) begin
+          if (fused_position_valid && fused_position_slot == SLOT_W'(s)
+              && fused_position_axis == 2'(i)) begin
+            slot_position[s][i] <= fused_position;
+          end
+          if (fused_normal_valid && fused_normal_slot == SLOT_W'(s)
+              && fused_normal_axis == 2'(i)) begin
+            slot_normal[s][i] <= MNORM_W'($signed(fused_normal));
+          end
+        end
+        if (fused_radius_valid && fused_radius_slot == SLOT_W'(s)) begin
+          slot_radius[s] <= fused_radius;
+        end
       end
     end
   end
@@ -238,11 +257,27 @@ module sfu_lane
   logic [1:0] request_cand;
   logic request_first;
   logic request_last;
+  logic request_open;
   logic request_done;
+  logic [1:0] last_gap;
 
-  assign request_done = request_pending && (request_null || rd_grant);
+  // The blend takes one pick every four cycles, so the last read of a pixel
+  // waits until four cycles after the last read of the pixel before it. This
+  // only bites when contention has bunched the pixels up.
+  assign request_open = !request_last || last_gap == '0;
+  assign request_done = request_pending && request_open && (request_null || rd_grant);
   assign issue = (!request_pending || request_done) && current_valid;
-  assign rd_valid = request_pending && !request_null;
+  assign rd_valid = request_pending && !request_null && request_open;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      last_gap <= '0;
+    end else if (request_done && request_last) begin
+      last_gap <= 2'd3;
+    end else if (last_gap != '0) begin
+      last_gap <= last_gap - 2'd1;
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -364,10 +399,12 @@ module sfu_lane
   // blend of matched pixels
   logic blend_busy;
 
+  assign blend_valid = pick_valid && pick_matched;
+
   sfu_lane_blend u_blend (
     .clk              (lane_clk),
     .rst              (rst),
-    .in_valid         (pick_valid && pick_matched),
+    .in_valid         (blend_valid),
     .in_slot          (pick_slot),
     .in_cand          (pick_cand),
     .in_conf          (best_conf),
@@ -382,29 +419,47 @@ module sfu_lane
     .fresh_valid      (fresh_valid),
     .fresh_cand       (fresh_cand),
     .fresh_value      (fresh_value),
+    .conf_value       (fused_conf),
+    .position_valid   (fused_position_valid),
+    .position_slot    (fused_position_slot),
+    .position_axis    (fused_position_axis),
+    .position_value   (fused_position),
+    .radius_valid     (fused_radius_valid),
+    .radius_slot      (fused_radius_slot),
+    .radius_value     (fused_radius),
+    .normal_valid     (fused_normal_valid),
+    .normal_slot      (fused_normal_slot),
+    .normal_axis      (fused_normal_axis),
+    .normal_value     (fused_normal),
     .out_valid        (fused_valid),
     .out_slot         (fused_slot),
     .out_cand         (fused_cand),
-    .out_conf         (fused_conf),
-    .out_normal       (fused_normal),
-    .out_position     (fused_position),
-    .out_radius       (fused_radius),
     .busy             (blend_busy)
   );
 
   // write-back of fused slots
+  // A record whose write port is free goes out in the cycle of its last field,
+  // which comes from the blend and not yet from the slot.
   logic write_empty;
   logic [SLOT_W+1:0] write_head;
   logic write_pop;
+  logic write_direct;
+  logic write_load;
   logic [SLOT_W-1:0] write_head_slot;
   logic [1:0] write_head_cand;
+  logic [SLOT_W-1:0] write_source_slot;
+  logic [1:0] write_source_cand;
   logic [SLOT_W-1:0] write_slot;
   record_t write_record;
+
+  assign write_pop = (!wr_valid || wr_grant) && !write_empty;
+  assign write_direct = fused_valid && (!wr_valid || wr_grant) && write_empty;
+  assign write_load = write_pop || write_direct;
 
   sfu_lane_queue #(.WIDTH(SLOT_W + 2), .DEPTH(SLOTS)) u_write (
     .clk       (lane_clk),
     .rst       (rst),
-    .push      (fused_valid),
+    .push      (fused_valid && !write_direct),
     .push_data ({fused_slot, fused_cand}),
     .pop       (write_pop),
     .empty     (write_empty),
@@ -413,25 +468,30 @@ module sfu_lane
 
   assign write_head_slot = write_head[SLOT_W+1:2];
   assign write_head_cand = write_head[1:0];
-  assign write_pop = (!wr_valid || wr_grant) && !write_empty;
+  assign write_source_slot = write_direct ? fused_slot : write_head_slot;
+  assign write_source_cand = write_direct ? fused_cand : write_head_cand;
 
   always_comb begin
     write_record.valid = 1'b1;
     write_record.stamp = frame_stamp;
-    write_record.conf = slot_weight[write_head_slot];
-    write_record.radius = slot_radius[write_head_slot];
-    write_record.nz = slot_normal[write_head_slot][2][RNORM_W-1:0];
-    write_record.ny = slot_normal[write_head_slot][1][RNORM_W-1:0];
-    write_record.nx = slot_normal[write_head_slot][0][RNORM_W-1:0];
-    write_record.pz = slot_position[write_head_slot][2];
-    write_record.py = slot_position[write_head_slot][1];
-    write_record.px = slot_position[write_head_slot][0];
+    write_record.conf = slot_weight[write_source_slot];
+    write_record.radius = slot_radius[write_source_slot];
+    if (write_direct) begin
+      write_record.nz = fused_normal;
+    end else begin
+      write_record.nz = slot_normal[write_source_slot][2][RNORM_W-1:0];
+    end
+    write_record.ny = slot_normal[write_source_slot][1][RNORM_W-1:0];
+    write_record.nx = slot_normal[write_source_slot][0][RNORM_W-1:0];
+    write_record.pz = slot_position[write_source_slot][2];
+    write_record.py = slot_position[write_source_slot][1];
+    write_record.px = slot_position[write_source_slot][0];
   end
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       wr_valid <= 1'b0;
-    end else if (write_pop) begin
+    end else if (write_load) begin
       wr_valid <= 1'b1;
     end else if (wr_grant) begin
       wr_valid <= 1'b0;
@@ -439,9 +499,9 @@ module sfu_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    if (write_pop) begin
-      write_slot <= write_head_slot;
-      wr_index <= slot_cand_index[write_head_slot][write_head_cand];
+    if (write_load) begin
+      write_slot <= write_source_slot;
+      wr_index <= slot_cand_index[write_source_slot][write_source_cand];
       wr_data <= write_record;
     end
   end

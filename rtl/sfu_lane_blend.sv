@@ -1,11 +1,13 @@
-// Fusion of a picked record with its measurement, ten stages, one pixel per
-// cycle. The normal path forms v = c*n + w*m, its squared length, the
-// reciprocal square root from the table and the rounded, scaled product. The
-// position and radius use z = 2^18 - w*q from the divider, taken in stage 8.
-// With the old value p and the measured value pm, p + round(w*(pm - p)*q / 2^18)
-// equals round((pm*2^18 + (p - pm)*z) / 2^18) exactly, so the old position is
-// not needed after stage 8 and pm is read from the slot again in stage 10. The
-// last stage is combinational and is written into the slot.
+// Fusion of a picked record with its measurement. The lane picks at most one
+// record every four cycles, so every unit here is shared by the three
+// components, one component a cycle, and each result is written into the slot
+// as soon as it is ready. The normal forms v = c*n + w*m, accumulates its
+// squared length, looks up the reciprocal square root and scales v, which
+// ends twelve cycles after the pick. The position and radius use
+// z = 2^18 - w*q from the divider: with the old value p and the measured value
+// pm, p + round(w*(pm - p)*q / 2^18) equals pm + round((p - pm)*z / 2^18)
+// exactly, so the measured value is read from the slot just before it is
+// overwritten. The old record waits in a ring of three contexts.
 module sfu_lane_blend
   import sfu_pkg::*;
 (
@@ -30,13 +32,25 @@ module sfu_lane_blend
   input  logic [1:0] fresh_cand,
   input  logic [18:0] fresh_value,
 
+  output logic [CONF_W-1:0] conf_value,
+
+  output logic position_valid,
+  output logic [SLOT_W-1:0] position_slot,
+  output logic [1:0] position_axis,
+  output logic [POS_W-1:0] position_value,
+
+  output logic radius_valid,
+  output logic [SLOT_W-1:0] radius_slot,
+  output logic [RRAD_W-1:0] radius_value,
+
+  output logic normal_valid,
+  output logic [SLOT_W-1:0] normal_slot,
+  output logic [1:0] normal_axis,
+  output logic [RNORM_W-1:0] normal_value,
+
   output logic out_valid,
   output logic [SLOT_W-1:0] out_slot,
   output logic [1:0] out_cand,
-  output logic [CONF_W-1:0] out_conf,
-  output logic [2:0][RNORM_W-1:0] out_normal,
-  output logic [2:0][POS_W-1:0] out_position,
-  output logic [RRAD_W-1:0] out_radius,
 
   output logic busy
 );
@@ -46,105 +60,198 @@ module sfu_lane_blend
   localparam int PRODUCT_W = 36;
   localparam int DELTA_W = POS_W + 1;
   localparam int SUM_W = 46;
+  localparam int DELAY = 6;
 
+  // one component on its way through a unit
   typedef struct packed {
-    logic [SLOT_W-1:0] slot;
-    logic [1:0] cand;
-    logic [CONF_W-1:0] conf;
-    logic [2:0][RNORM_W-1:0] normal;
-  } carry_t;
+    logic valid;
+    logic [1:0] axis;
+    logic [1:0] tag;
+  } step_t;
 
-  typedef struct packed {
-    logic [2:0][POS_W-1:0] position;
-    logic [RRAD_W-1:0] radius;
-  } old_t;
 
-  // registers after stage k, read by stage k + 1
-  logic [9:1] stage_valid;
-  carry_t [9:1] carry;
-  old_t [7:1] old;
-  logic [6:2][2:0][VECTOR_W-1:0] vector;
-  logic [8:5][4:0] exponent;
-  logic [9:5] zero;
+  // confidence, written at the pick
+  logic [CONF_W:0] conf_sum;
+
+  assign conf_sum = {1'b0, in_conf} + (CONF_W + 1)'(in_weight);
+  assign conf_value = conf_sum[CONF_W] ? '1 : conf_sum[CONF_W-1:0];
+
+  // context ring
+  logic [2:0][SLOT_W-1:0] context_slot;
+  logic [2:0][1:0] context_cand;
+  logic [2:0][2:0][RNORM_W-1:0] context_normal;
+  logic [2:0][2:0][POS_W-1:0] context_position;
+  logic [2:0][RRAD_W-1:0] context_radius;
+  logic [1:0] write_tag;
+
+  // tags count 0, 1, 2
+  function automatic logic [2:0] ring_select(input logic [1:0] tag);
+    return {tag[1], tag[0], !tag[1] && !tag[0]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= '0;
+      write_tag <= '0;
+    end else if (in_valid) begin
+      write_tag <= write_tag == 2'd2 ? 2'd0 : write_tag + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (in_valid && ring_select(write_tag)[k]) begin
+        context_slot[k] <= in_slot;
+        context_cand[k] <= in_cand;
+        context_normal[k] <= in_normal;
+        context_position[k] <= in_position;
+        context_radius[k] <= in_radius;
+      end
+    end
+  end
+
+  // feed: x at the pick, y and z in the next two cycles
+  logic [2:1] follow;
+  logic [1:0] follow_tag;
+  logic [CONF_W-1:0] front_conf;
+  logic [7:0] front_weight;
+  logic [2:1][RNORM_W-1:0] front_normal;
+  logic [2:1][RNORM_W-1:0] front_measured;
+  step_t feed;
+  logic [CONF_W-1:0] feed_conf;
+  logic [7:0] feed_weight;
+  logic [RNORM_W-1:0] feed_normal;
+  logic [RNORM_W-1:0] feed_measured;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      follow <= '0;
     end else begin
-      stage_valid <= {stage_valid[8:1], in_valid};
+      follow <= {follow[1], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    carry[9:2] <= carry[8:1];
-    old[7:2] <= old[6:1];
-    vector[6:3] <= vector[5:2];
-    exponent[8:6] <= exponent[7:5];
-    zero[9:6] <= zero[8:5];
-  end
-
-  // stage 1: c*n and w*m
-  logic [CONF_W:0] conf_sum;
-  logic [2:0][18:0] conf_normal;
-  logic [2:0][17:0] weight_normal;
-
-  assign conf_sum = {1'b0, in_conf} + (CONF_W + 1)'(in_weight);
-
-  always_ff @(posedge clk) begin
-    carry[1].slot <= in_slot;
-    carry[1].cand <= in_cand;
-    carry[1].conf <= conf_sum[CONF_W] ? '1 : conf_sum[CONF_W-1:0];
-    carry[1].normal <= in_normal;
-    old[1] <= '{position: in_position, radius: in_radius};
-    for (int i = 0; i < 3; i++) begin
-      conf_normal[i] <= $signed({1'b0, in_conf}) * $signed(in_normal[i]);
-      weight_normal[i] <= $signed({1'b0, in_weight}) * $signed(in_measured[i]);
+    if (in_valid) begin
+      follow_tag <= write_tag;
+      front_conf <= in_conf;
+      front_weight <= in_weight;
+      front_normal <= in_normal[2:1];
+      front_measured <= in_measured[2:1];
+    end else begin
+      front_normal[1] <= front_normal[2];
+      front_measured[1] <= front_measured[2];
     end
   end
 
-  // stage 2: v
+  assign feed.valid = in_valid || |follow;
+  assign feed.axis = in_valid ? 2'd0 : follow[1] ? 2'd1 : 2'd2;
+  assign feed.tag = in_valid ? write_tag : follow_tag;
+  assign feed_conf = in_valid ? in_conf : front_conf;
+  assign feed_weight = in_valid ? in_weight : front_weight;
+  assign feed_normal = in_valid ? in_normal[0] : front_normal[1];
+  assign feed_measured = in_valid ? in_measured[0] : front_measured[1];
+
+  // c*n and w*m
+  step_t product_step;
+  logic [18:0] conf_normal;
+  logic [17:0] weight_normal;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      vector[2][i] <= VECTOR_W'($signed(conf_normal[i])) + VECTOR_W'($signed(weight_normal[i]));
+    if (rst) begin
+      product_step.valid <= 1'b0;
+    end else begin
+      product_step.valid <= feed.valid;
     end
   end
 
-  // stage 3: partial squares
-  logic [2:0][18:0] square_high;
-  logic [2:0][19:0] square_cross;
-  logic [2:0][19:0] square_low;
+  always_ff @(posedge clk) begin
+    product_step.axis <= feed.axis;
+    product_step.tag <= feed.tag;
+    conf_normal <= $signed({1'b0, feed_conf}) * $signed(feed_normal);
+    weight_normal <= $signed({1'b0, feed_weight}) * $signed(feed_measured);
+  end
+
+  // v, and its delay line to the scaling
+  step_t [DELAY:0] vector_step;
+  logic [DELAY:0][VECTOR_W-1:0] vector;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      square_high[i] <= $signed(vector[2][i][19:10]) * $signed(vector[2][i][19:10]);
-      square_cross[i] <= $signed(vector[2][i][19:10]) * $signed({1'b0, vector[2][i][9:0]});
-      square_low[i] <= vector[2][i][9:0] * vector[2][i][9:0];
+    if (rst) begin
+      for (int k = 0; k <= DELAY; k++) begin
+        vector_step[k].valid <= 1'b0;
+      end
+    end else begin
+      vector_step[0].valid <= product_step.valid;
+      for (int k = 1; k <= DELAY; k++) begin
+        vector_step[k].valid <= vector_step[k-1].valid;
+      end
     end
   end
 
-  // stage 4: squared length Q
-  logic signed [LENGTH_W+1:0] length_sum;
+  always_ff @(posedge clk) begin
+    vector_step[0].axis <= product_step.axis;
+    vector_step[0].tag <= product_step.tag;
+    vector[0] <= VECTOR_W'($signed(conf_normal)) + VECTOR_W'($signed(weight_normal));
+    for (int k = 1; k <= DELAY; k++) begin
+      vector_step[k].axis <= vector_step[k-1].axis;
+      vector_step[k].tag <= vector_step[k-1].tag;
+      vector[k] <= vector[k-1];
+    end
+  end
+
+  // partial squares
+  logic square_valid;
+  logic [1:0] square_axis;
+  logic [18:0] square_high;
+  logic [19:0] square_cross;
+  logic [19:0] square_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= vector_step[0].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_axis <= vector_step[0].axis;
+    square_high <= $signed(vector[0][19:10]) * $signed(vector[0][19:10]);
+    square_cross <= $signed(vector[0][19:10]) * $signed({1'b0, vector[0][9:0]});
+    square_low <= vector[0][9:0] * vector[0][9:0];
+  end
+
+  // squared length Q, summed over the three components
+  logic [LENGTH_W-1:0] length_sum;
   logic [LENGTH_W-1:0] length;
+  logic length_ready;
 
-  always_comb begin
-    length_sum = '0;
-    for (int i = 0; i < 3; i++) begin
-      length_sum = length_sum
-                   + ((LENGTH_W + 2)'(square_high[i]) << 20)
-                   + ((LENGTH_W + 2)'($signed(square_cross[i])) <<< 11)
-                   + (LENGTH_W + 2)'(square_low[i]);
+  assign length_sum = (square_axis == 2'd0 ? '0 : length)
+                      + (LENGTH_W'(square_high) << 20)
+                      + (LENGTH_W'($signed(square_cross)) <<< 11)
+                      + LENGTH_W'(square_low);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      length_ready <= 1'b0;
+    end else begin
+      length_ready <= square_valid && square_axis == 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    length <= length_sum[LENGTH_W-1:0];
+    if (square_valid) begin
+      length <= length_sum;
+    end
   end
 
-  // stage 5: e and the table index j
+  // e and the table index j
   logic [LENGTH_W/2-1:0] pair_set;
   logic [4:0] pair_top;
   logic [LENGTH_W+5:0] length_padded;
   logic [7:0] table_index;
+  logic [4:0] exponent;
+  logic zero;
 
   always_comb begin
     pair_top = '0;
@@ -160,12 +267,14 @@ module sfu_lane_blend
   assign length_padded = {length, 6'b0};
 
   always_ff @(posedge clk) begin
-    exponent[5] <= pair_top;
-    zero[5] <= !(|pair_set);
-    table_index <= length_padded[2*pair_top +: 8];
+    if (length_ready) begin
+      exponent <= pair_top;
+      zero <= !(|pair_set);
+      table_index <= length_padded[2*pair_top +: 8];
+    end
   end
 
-  // stage 6: reciprocal square root
+  // reciprocal square root
   logic [15:0] rsqrt;
   logic [15:0] scale;
 
@@ -178,123 +287,273 @@ module sfu_lane_blend
     scale <= rsqrt;
   end
 
-  // stage 7: partial products of v*R
-  logic [2:0][17:0] scaled_high_high;
-  logic [2:0][17:0] scaled_high_low;
-  logic [2:0][17:0] scaled_low_high;
-  logic [2:0][17:0] scaled_low_low;
+  // partial products of v*R
+  step_t scaled_step;
+  logic [4:0] scaled_exponent;
+  logic scaled_zero;
+  logic [17:0] scaled_high_high;
+  logic [17:0] scaled_high_low;
+  logic [17:0] scaled_low_high;
+  logic [17:0] scaled_low_low;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      scaled_high_high[i] <= $signed(vector[6][i][19:10]) * $signed({1'b0, scale[15:8]});
-      scaled_high_low[i] <= $signed(vector[6][i][19:10]) * $signed({1'b0, scale[7:0]});
-      scaled_low_high[i] <= vector[6][i][9:0] * scale[15:8];
-      scaled_low_low[i] <= vector[6][i][9:0] * scale[7:0];
-    end
-  end
-
-  // stage 8: v*R, the position and radius differences, and z
-  logic [2:0][PRODUCT_W-1:0] product;
-  logic [18:0] blend_complement;
-  logic [2:0][DELTA_W-1:0] delta;
-  logic [RRAD_W:0] delta_radius;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      product[i] <= (PRODUCT_W'($signed(scaled_high_high[i])) <<< 18)
-                    + (PRODUCT_W'($signed(scaled_high_low[i])) <<< 10)
-                    + (PRODUCT_W'(scaled_low_high[i]) << 8)
-                    + PRODUCT_W'(scaled_low_low[i]);
-      delta[i] <= DELTA_W'($signed(old[7].position[i]))
-                  - DELTA_W'($signed(slot_position[carry[7].slot][i]));
-    end
-    delta_radius <= {1'b0, old[7].radius} - {1'b0, slot_radius[carry[7].slot]};
-    if (fresh_valid && fresh_cand == carry[7].cand) begin
-      blend_complement <= fresh_value;
+    if (rst) begin
+      scaled_step.valid <= 1'b0;
     end else begin
-      blend_complement <= complement[carry[7].cand];
+      scaled_step.valid <= vector_step[DELAY].valid;
     end
   end
 
-  // stage 9: normal shift, and partial products of (p - pm)*z
-  logic [2:0][11:0] shifted;
-  logic [2:0][20:0] delta_high_high;
-  logic [2:0][21:0] delta_high_low;
-  logic [2:0][21:0] delta_low_high;
-  logic [2:0][22:0] delta_low_low;
+  always_ff @(posedge clk) begin
+    scaled_step.axis <= vector_step[DELAY].axis;
+    scaled_step.tag <= vector_step[DELAY].tag;
+    scaled_exponent <= exponent;
+    scaled_zero <= zero;
+    scaled_high_high <= $signed(vector[DELAY][19:10]) * $signed({1'b0, scale[15:8]});
+    scaled_high_low <= $signed(vector[DELAY][19:10]) * $signed({1'b0, scale[7:0]});
+    scaled_low_high <= vector[DELAY][9:0] * scale[15:8];
+    scaled_low_low <= vector[DELAY][9:0] * scale[7:0];
+  end
+
+  // v*R with the rounding bit 2^(e+7)
+  step_t product_out_step;
+  logic [4:0] product_exponent;
+  logic product_zero;
+  logic [PRODUCT_W-1:0] product;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_out_step.valid <= 1'b0;
+    end else begin
+      product_out_step.valid <= scaled_step.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_out_step.axis <= scaled_step.axis;
+    product_out_step.tag <= scaled_step.tag;
+    product_exponent <= scaled_exponent;
+    product_zero <= scaled_zero;
+    product <= (PRODUCT_W'($signed(scaled_high_high)) <<< 18)
+               + (PRODUCT_W'($signed(scaled_high_low)) <<< 10)
+               + (PRODUCT_W'(scaled_low_high) << 8)
+               + PRODUCT_W'(scaled_low_low)
+               + (PRODUCT_W'(1) << (scaled_exponent + 5'd7));
+  end
+
+  // shift and clamp, or the old normal when Q is zero
+  logic signed [PRODUCT_W-1:0] normal_shifted;
+  logic [2:0] normal_select;
+  logic [2:0][RNORM_W-1:0] normal_old;
+
+  assign normal_select = ring_select(product_out_step.tag);
+
+  always_comb begin
+    normal_old = '0;
+    out_slot = '0;
+    out_cand = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (normal_select[k]) begin
+        normal_old = normal_old | context_normal[k];
+        out_slot = out_slot | context_slot[k];
+        out_cand = out_cand | context_cand[k];
+      end
+    end
+  end
+  assign normal_shifted = $signed(product) >>> (product_exponent + 5'd8);
+
+  always_comb begin
+    if (product_zero) begin
+      case (product_out_step.axis)
+        2'd1: normal_value = normal_old[1];
+        2'd2: normal_value = normal_old[2];
+        default: normal_value = normal_old[0];
+      endcase
+    end else if (normal_shifted > 511) begin
+      normal_value = 10'sd511;
+    end else if (normal_shifted < -512) begin
+      normal_value = -10'sd512;
+    end else begin
+      normal_value = normal_shifted[RNORM_W-1:0];
+    end
+  end
+
+  assign normal_valid = product_out_step.valid;
+  assign normal_slot = out_slot;
+  assign normal_axis = product_out_step.axis;
+
+  assign out_valid = product_out_step.valid && product_out_step.axis == 2'd2;
+
+  // position: z of the picked candidate, p - pm and pm, one cycle ahead of the scaling
+  step_t delta_step;
+  logic [2:0] delta_select;
+  logic [SLOT_W-1:0] delta_slot;
+  logic [1:0] delta_cand;
+  logic [2:0][POS_W-1:0] delta_old;
+  logic [RRAD_W-1:0] delta_radius_old;
+  logic [POS_W-1:0] measured;
+  logic [18:0] blend_complement;
+  logic [DELTA_W-1:0] delta;
+  logic [POS_W-1:0] delta_measured;
+  logic [RRAD_W:0] delta_radius;
+  logic [RRAD_W-1:0] delta_radius_measured;
+
+  assign delta_select = ring_select(vector_step[DELAY-1].tag);
+
+  always_comb begin
+    delta_slot = '0;
+    delta_cand = '0;
+    delta_old = '0;
+    delta_radius_old = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (delta_select[k]) begin
+        delta_slot = delta_slot | context_slot[k];
+        delta_cand = delta_cand | context_cand[k];
+        delta_old = delta_old | context_position[k];
+        delta_radius_old = delta_radius_old | context_radius[k];
+      end
+    end
+  end
+
+  // measured value of this axis
+  always_comb begin
+    case (vector_step[DELAY-1].axis)
+      2'd1: measured = slot_position[delta_slot][1];
+      2'd2: measured = slot_position[delta_slot][2];
+      default: measured = slot_position[delta_slot][0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delta_step.valid <= 1'b0;
+    end else begin
+      delta_step.valid <= vector_step[DELAY-1].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delta_step.axis <= vector_step[DELAY-1].axis;
+    delta_step.tag <= vector_step[DELAY-1].tag;
+    delta_measured <= measured;
+    case (vector_step[DELAY-1].axis)
+      2'd1: delta <= DELTA_W'($signed(delta_old[1])) - DELTA_W'($signed(measured));
+      2'd2: delta <= DELTA_W'($signed(delta_old[2])) - DELTA_W'($signed(measured));
+      default: delta <= DELTA_W'($signed(delta_old[0])) - DELTA_W'($signed(measured));
+    endcase
+    delta_radius_measured <= slot_radius[delta_slot];
+    delta_radius <= {1'b0, delta_radius_old} - {1'b0, slot_radius[delta_slot]};
+    if (vector_step[DELAY-1].valid && vector_step[DELAY-1].axis == 2'd0) begin
+      if (fresh_valid && fresh_cand == delta_cand) begin
+        blend_complement <= fresh_value;
+      end else begin
+        blend_complement <= complement[delta_cand];
+      end
+    end
+  end
+
+  // partial products of (p - pm)*z
+  step_t part_step;
+  logic [POS_W-1:0] part_measured;
+  logic [20:0] delta_high_high;
+  logic [21:0] delta_high_low;
+  logic [21:0] delta_low_high;
+  logic [22:0] delta_low_low;
+  logic [RRAD_W-1:0] radius_measured;
   logic [17:0] radius_high;
   logic [18:0] radius_low;
 
-  // saturating to 12 bits before rounding keeps the final clamp exact
-  function automatic logic [11:0] shift_saturate(input logic [PRODUCT_W-1:0] value,
-                                                 input logic [4:0] exponent_value);
-    logic signed [PRODUCT_W-1:0] full;
-    full = $signed(value) >>> (exponent_value + 5'd7);
-    if (full > 2047) begin
-      return 12'sd2047;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_step.valid <= 1'b0;
+    end else begin
+      part_step.valid <= delta_step.valid;
     end
-    if (full < -2048) begin
-      return -12'sd2048;
-    end
-    return full[11:0];
-  endfunction
+  end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      shifted[i] <= shift_saturate(product[i], exponent[8]);
-      delta_high_high[i] <= $signed(delta[i][24:13]) * $signed({1'b0, blend_complement[18:10]});
-      delta_high_low[i] <= $signed(delta[i][24:13]) * $signed({1'b0, blend_complement[9:0]});
-      delta_low_high[i] <= delta[i][12:0] * blend_complement[18:10];
-      delta_low_low[i] <= delta[i][12:0] * blend_complement[9:0];
+    part_step.axis <= delta_step.axis;
+    part_step.tag <= delta_step.tag;
+    part_measured <= delta_measured;
+    delta_high_high <= $signed(delta[24:13]) * $signed({1'b0, blend_complement[18:10]});
+    delta_high_low <= $signed(delta[24:13]) * $signed({1'b0, blend_complement[9:0]});
+    delta_low_high <= delta[12:0] * blend_complement[18:10];
+    delta_low_low <= delta[12:0] * blend_complement[9:0];
+    if (delta_step.axis == 2'd0) begin
+      radius_measured <= delta_radius_measured;
+      radius_high <= $signed(delta_radius) * $signed({1'b0, blend_complement[18:10]});
+      radius_low <= $signed(delta_radius) * $signed({1'b0, blend_complement[9:0]});
     end
-    radius_high <= $signed(delta_radius) * $signed({1'b0, blend_complement[18:10]});
-    radius_low <= $signed(delta_radius) * $signed({1'b0, blend_complement[9:0]});
   end
 
-  // stage 10: round, clamp and sum
-  logic signed [12:0] rounded [3];
-  logic signed [SUM_W-1:0] position_sum [3];
+  // round and sum
+  logic signed [SUM_W-1:0] position_sum;
   logic signed [SUM_W-1:0] radius_sum;
+  logic [2:0] part_select;
+  logic [SLOT_W-1:0] part_slot;
+
+  assign part_select = ring_select(part_step.tag);
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      rounded[i] = (13'($signed(shifted[i])) + 13'sd1) >>> 1;
-      if (zero[9]) begin
-        out_normal[i] = carry[9].normal[i];
-      end else if (rounded[i] > 511) begin
-        out_normal[i] = 10'sd511;
-      end else if (rounded[i] < -512) begin
-        out_normal[i] = -10'sd512;
-      end else begin
-        out_normal[i] = rounded[i][9:0];
+    part_slot = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (part_select[k]) begin
+        part_slot = part_slot | context_slot[k];
       end
-
-      position_sum[i] = (SUM_W'($signed(slot_position[carry[9].slot][i])) <<< 18)
-                        + (SUM_W'($signed(delta_high_high[i])) <<< 23)
-                        + (SUM_W'($signed(delta_high_low[i])) <<< 13)
-                        + (SUM_W'(delta_low_high[i]) << 10)
-                        + SUM_W'(delta_low_low[i])
-                        + SUM_W'(1 << 17);
-      out_position[i] = position_sum[i][POS_W+17:18];
     end
-
-    radius_sum = (SUM_W'(slot_radius[carry[9].slot]) << 18)
-                 + (SUM_W'($signed(radius_high)) <<< 10)
-                 + SUM_W'($signed(radius_low))
-                 + SUM_W'(1 << 17);
-    out_radius = radius_sum[RRAD_W+17:18];
   end
 
-  assign out_valid = stage_valid[9];
-  assign out_slot = carry[9].slot;
-  assign out_cand = carry[9].cand;
-  assign out_conf = carry[9].conf;
+  assign position_sum = (SUM_W'($signed(part_measured)) <<< 18)
+                        + (SUM_W'($signed(delta_high_high)) <<< 23)
+                        + (SUM_W'($signed(delta_high_low)) <<< 13)
+                        + (SUM_W'(delta_low_high) << 10)
+                        + SUM_W'(delta_low_low)
+                        + SUM_W'(1 << 17);
+  assign radius_sum = (SUM_W'(radius_measured) << 18)
+                      + (SUM_W'($signed(radius_high)) <<< 10)
+                      + SUM_W'($signed(radius_low))
+                      + SUM_W'(1 << 17);
 
-  assign busy = |stage_valid;
+  assign position_valid = part_step.valid;
+  assign position_slot = part_slot;
+  assign position_axis = part_step.axis;
+  assign position_value = POS_W'(position_sum >>> 18);
+
+  assign radius_valid = part_step.valid && part_step.axis == 2'd0;
+  assign radius_slot = part_slot;
+  assign radius_value = RRAD_W'(radius_sum >>> 18);
+
+  logic [DELAY:0] vector_valid;
+
+  always_comb begin
+    for (int k = 0; k <= DELAY; k++) begin
+      vector_valid[k] = vector_step[k].valid;
+    end
+  end
+
+  assign busy = feed.valid || product_step.valid || |vector_valid || square_valid
+                || length_ready || scaled_step.valid || product_out_step.valid
+                || delta_step.valid || part_step.valid;
 
   // invariants
+  logic [3:1] recent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent <= '0;
+    end else begin
+      recent <= {recent[2:1], in_valid};
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst)
-                   out_valid |-> !$isunknown({out_position, out_normal, out_radius, out_conf}))
-    else $error("fused record has unknown bits");
+                   in_valid |-> !(|recent))
+    else $error("picks less than four cycles apart");
+  assert property (@(posedge clk) disable iff (rst)
+                   normal_valid |-> !$isunknown({normal_value, normal_slot}))
+    else $error("fused normal has unknown bits");
+  assert property (@(posedge clk) disable iff (rst)
+                   position_valid |-> !$isunknown({position_value, position_slot}))
+    else $error("fused position has unknown bits");
 
 endmodule

@@ -80,6 +80,8 @@ mutant() {
 mutant mutant_tie sfu_lane_test.sv 's/compare_fields.conf > best_conf/compare_fields.conf >= best_conf/'
 mutant mutant_rounding sfu_lane_blend.sv '0,/+ SUM_W.(1 << 17);/s//+ SUM_W'"'"'(1 << 16);/'
 mutant mutant_release sfu_lane.sv 's/assign rel_valid = app_take || release_write || |release_pending;/assign rel_valid = app_take || |release_pending;/'
+mutant mutant_spacing sfu_lane.sv 's/assign request_open = !request_last || last_gap == .0;/assign request_open = 1'"'"'b1;/'
+mutant mutant_direct sfu_lane.sv 's/write_record.nz = fused_normal;/write_record.nz = slot_normal[write_source_slot][2][RNORM_W-1:0];/'
 mutant mutant_divider sfu_lane_divide.sv 's/return {1.b1, difference\[SUM_W-1:0\]};/return {1'"'"'b1, shifted[SUM_W-1:0]};/'
 
 echo "$passed passed, $failed failed"
