@@ -68,8 +68,10 @@ First review
        at half rate.
      - high
      - Consecutive windows alternate between the two macro pairs of a side, a
-       write beats a read and the read waits one cycle, measurements wait in
-       a FIFO of four beats, and windows may lead by a tile.
+       read beats a write and the window waits in a two-entry port buffer
+       (the first fix, write first, fell into a repeating stall under
+       backpressure), measurements wait in a FIFO of eight beats, and
+       windows may lead by a tile.
      - bench ``test=streams`` (in step, windows a tile ahead, measurements
        ahead; rate in step)
    * - 6

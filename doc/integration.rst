@@ -25,7 +25,7 @@ Resets
 at least four ``clk`` cycles. Its release is synchronized inside the block.
 ``trst_n`` resets the TAP alone, and must be held for at least one ``tck``
 period. After ``rst_n`` is released, the engine clears its map for 256
-cycles, and the readies rise 258 cycles after the first clock edge that sees
+cycles, and the readies rise 257 cycles after the first clock edge that sees
 the synchronized release. Sources may hold ``valid`` high during that time.
 
 Ports and timing budgets

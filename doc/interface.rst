@@ -93,7 +93,8 @@ trst_n         in     1      TAP reset, active low, asynchronous, at least one
 tms            in     1      mode select, sampled on the rising edge of ``tck``
 tdi            in     1      data in, sampled on the rising edge of ``tck``
 tdo            out    1      data out, changes on the falling edge of ``tck``
-tdo_en         out    1      high in Shift-IR and Shift-DR
+tdo_en         out    1      high in Shift-IR and Shift-DR; like tdo it changes
+                             on the falling edge of ``tck``
 =============  =====  =====  ====================================================
 
 Scan and test (north edge)
@@ -134,7 +135,7 @@ BIST controller samples the backgrounds when it sees the select.
 A BIST run, as the tester sees it: write TEST_SEL, write 1 to BIST_CTRL,
 read BIST_STATUS until done is 1 (about 5,300 core cycles after the engine
 goes quiet), read the fail flags and addresses, then write 0 to BIST_CTRL.
-The engine resets itself and clears the map, and the readies rise 258 core
+The engine resets itself and clears the map, and the readies rise 257 core
 cycles after the exit.
 
 Handshake timing
@@ -149,7 +150,7 @@ pixel to write-back     about 30 cycles from the beat's acceptance without conte
 append event            after the append's bank write is granted
 map-manager response    a few cycles after the request; an evict waits as long as
                         its index is in flight
-readies after reset     first high after edge 258 counted from the first core edge
+readies after reset     first high after edge 257 counted from the first core edge
                         that sees the reset released (behind the synchronizer)
 BIST entry              after the hold, when every pipeline, the in-flight set and
                         the event FIFO are empty
@@ -164,8 +165,8 @@ requests                               outcome
 two pixels, one surfel                 The later pixel waits in dispatch until the earlier
                                        pixel's write has reached the bank, and then reads the
                                        fused record. Fusion follows pixel order exactly.
-two lanes, one bank                    One access per bank and cycle. A lane write beats a lane
-                                       read, lanes rotate among themselves, and the loser
+two lanes, one bank                    One access per bank and cycle. A lane read beats a lane
+                                       write, lanes rotate among themselves, and the loser
                                        retries the next cycle. Only throughput changes.
 lane and sweeper, one surfel           Whoever checks first holds the index and the other waits
                                        (pixel) or skips it (sweeper). Both in one cycle: the
@@ -186,8 +187,8 @@ sweeper free and a later append        The bitmap bit of a freed index is cleare
                                        index always lands last.
 cull and buffered windows              A culled index is freed two frame stamps after its cull at
                                        the earliest, so no buffered window names a reused index.
-window write and window read           On one macro pair in one cycle the write wins and the read
-                                       waits one cycle.
+window write and window read           On one macro pair in one cycle the read wins and the
+                                       window waits in the port's two-entry buffer.
 configuration beat and pixels          A configuration beat waits until every earlier pixel has
                                        been written back or appended. It applies to every later
                                        pixel.

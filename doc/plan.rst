@@ -135,7 +135,7 @@ Intake
 
 Both streams have a skid buffer at the port, so the readies are registered.
 Windows are written into the window buffer as they arrive. Measurement beats
-enter a FIFO of four beats, and the intake pairs the beat at its head with
+enter a FIFO of eight beats, and the intake pairs the beat at its head with
 the next window in order. The pair goes to the depth gate with the pixel's
 sequence number.
 
@@ -164,9 +164,15 @@ again only when every window in it has been read, so the window stream can
 lead by one full tile and part of the next.
 
 A write and a read can meet on one pair only when both are on the same side.
-The write wins and the read waits one cycle, which makes the distance between
-the two pointers odd, so the streams in step lose at most one cycle for each
-disturbance. A measurement that arrives before its window waits in the FIFO.
+The read wins and the window waits in a two-entry buffer at the port, whose
+ready is registered. Reads set the pace of the whole engine and never lose a
+cycle, so a backlog of writes drains instead of repeating. (Giving the write
+priority, as first planned, locked streams in step into a repeating stall
+under output backpressure: 883 pixels per 1,000 cycles in the workload run
+against 999 with the read first.) A measurement that arrives before its
+window waits in the FIFO of eight beats. A measurement beat leaves the FIFO
+only when its pixel goes to the depth gate, and windows are read at most
+three ahead into a three-slot buffer in front of the depth gate.
 ``win_tready`` falls when the side to be written still holds unread windows.
 
 Depth gate
@@ -247,10 +253,15 @@ Each of the 16 banks takes one access per cycle. The arbiter sees every
 requester's request in the same cycle and grants, per bank, in this order:
 
 #. the map-manager port,
+#. lane reads, round robin among lanes,
 #. lane writes, round robin among lanes,
 #. the allocator's write,
-#. lane reads, round robin among lanes,
 #. the sweeper.
+
+Lane reads go before writes. A lane reads the candidates of one pixel every
+four cycles and cannot make up a lost cycle, so a read that loses costs
+throughput, while a write that loses waits in its slot at no cost as long as
+a slot is free.
 
 The sweeper and the map-manager port share one read return bus, so the
 sweeper is never granted a read in a cycle in which the map-manager port is
@@ -481,8 +492,8 @@ from the first one that samples ``rst_n`` high behind the synchronizer (in
 ``test_mode`` the first edge with ``rst_n`` high, in functional mode the
 third), edge 1 ends the engine reset, the clear runs in the 256 cycles that
 follow, and ``meas_tready``, ``win_tready`` and ``mm_req_ready`` are first high
-after edge 258. A testbench can count the clock controller's capture pulses by
-this.
+after edge 257, as the clear ends. A testbench can count the clock
+controller's capture pulses by this.
 
 ``trst_n`` resets the TAP alone. It clears the TAP's BIST select, so a BIST
 run in progress ends as if the select had been cleared (below).
@@ -560,7 +571,10 @@ before the readies rise (design review finding 7, plan review case 5).
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The register
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``, so ``tdo_en`` is high from
+the falling edge after entering Shift-IR or Shift-DR to the falling edge
+after leaving it. The register
 captures ``0001`` and selects IDCODE in Test-Logic-Reset.
 
 =============  ======  ==========  ==========================================

@@ -181,9 +181,13 @@ module sfu_alloc_refill
   logic [PART_SIZE-1:0] part_lowest [PARTS];
   logic [PARTS-1:0] take;
 
+  // A quarter is taken when the queue has room beyond the quarters taken below it, so a full
+  // low quarter never blocks the ones above.
   always_comb begin
     logic [PART_SIZE-1:0] free;
     logic below;
+    logic [QUEUE_W:0] taken_below;
+    taken_below = '0;
     for (int p = 0; p < PARTS; p++) begin
       free = ~word[p*PART_SIZE +: PART_SIZE];
       below = 1'b0;
@@ -192,7 +196,8 @@ module sfu_alloc_refill
         part_lowest[p][b] = free[b] && !below;
         below = below || free[b];
       end
-      take[p] = stage_valid[3] && stage_fetch[3] && part_hit[p] && queue_room > (QUEUE_W+1)'(p);
+      take[p] = stage_valid[3] && stage_fetch[3] && part_hit[p] && queue_room > taken_below;
+      taken_below = taken_below + (QUEUE_W+1)'(take[p]);
     end
   end
 

@@ -1,6 +1,8 @@
 // Bank arbiter: one access per surfel bank per cycle, granted in the
 // request cycle. Each bank serves, in order, the map-manager port, lane
-// writes, the allocator's write, lane reads and the sweeper. Lane writes and
+// reads, lane writes, the allocator's write and the sweeper. Reads go before
+// writes because a lane's candidate reads set its pace and it cannot catch up
+// a lost cycle, while a write waits in its slot at no cost to throughput. Lane writes and
 // lane reads each rotate round robin per bank, starting after the lane last
 // served. A sweeper read never shares a cycle with a map-manager read,
 // because both return on the auxiliary bus.
@@ -116,9 +118,9 @@ module sfu_bank_arbiter
       end
 
       win_mm[b] = mm_here;
-      win_wr[b] = mm_here ? '0 : round_robin(wr_here, wr_first[b]);
-      win_al[b] = al_here && !mm_here && !(|wr_here);
-      win_rd[b] = (mm_here || |wr_here || al_here) ? '0 : round_robin(rd_here, rd_first[b]);
+      win_rd[b] = mm_here ? '0 : round_robin(rd_here, rd_first[b]);
+      win_wr[b] = (mm_here || |rd_here) ? '0 : round_robin(wr_here, wr_first[b]);
+      win_al[b] = al_here && !mm_here && !(|rd_here) && !(|wr_here);
       win_sw[b] = sw_here && !mm_here && !(|wr_here) && !al_here && !(|rd_here);
     end
   end

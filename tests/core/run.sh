@@ -120,7 +120,7 @@ mutant mutant_sweeper_ahead sfu_dispatch.sv 's/ && !(head_valid \&\& sw_head)//'
   sfu_pkg.sv sfu_scoreboard.sv sfu_dispatch.sv
 mutant mutant_stale_match sfu_scoreboard.sv 's/end else if (head_load) begin/end else if (1'"'"'b0) begin/' tb_dispatch "ERROR\|Assertion" \
   sfu_pkg.sv sfu_scoreboard.sv sfu_dispatch.sv
-mutant mutant_alloc_first sfu_bank_arbiter.sv 's/win_al\[b\] = al_here \&\& !mm_here \&\& !(|wr_here);/win_al[b] = al_here \&\& !mm_here;/' tb_arbiter "ERROR\|Assertion" \
+mutant mutant_alloc_first sfu_bank_arbiter.sv 's/win_al\[b\] = al_here \&\& !mm_here \&\& !(|rd_here) \&\& !(|wr_here);/win_al[b] = al_here \&\& !mm_here;/' tb_arbiter "ERROR\|Assertion" \
   sfu_pkg.sv sfu_bank_arbiter.sv
 mutant mutant_short_read sfu_read_xbar.sv 's/rd_data <= row_data;/rd_data <= combined;/' tb_xbar "ERROR" \
   sfu_pkg.sv sfu_bank_arbiter.sv sfu_write_xbar.sv sfu_read_xbar.sv

@@ -84,6 +84,16 @@ module tb_arbiter;
       end
       for (int k = 0; k < LANES && !taken; k++) begin
         int l;
+        l = (rd_first[b] + k) % LANES;
+        if (lane_rd_valid[l] && bank_of(lane_rd_index[l]) == b) begin
+          taken = 1'b1;
+          expect_rd_grant[l] = 1'b1;
+          expect_row[b] = row_of(lane_rd_index[l]);
+          expect_dest[b][l] = 1'b1;
+        end
+      end
+      for (int k = 0; k < LANES && !taken; k++) begin
+        int l;
         l = (wr_first[b] + k) % LANES;
         if (lane_wr_valid[l] && bank_of(lane_wr_index[l]) == b) begin
           taken = 1'b1;
@@ -99,16 +109,6 @@ module tb_arbiter;
         expect_write[b] = 1'b1;
         expect_row[b] = row_of(al_wr_index);
         expect_src[b][WR_ALLOC] = 1'b1;
-      end
-      for (int k = 0; k < LANES && !taken; k++) begin
-        int l;
-        l = (rd_first[b] + k) % LANES;
-        if (lane_rd_valid[l] && bank_of(lane_rd_index[l]) == b) begin
-          taken = 1'b1;
-          expect_rd_grant[l] = 1'b1;
-          expect_row[b] = row_of(lane_rd_index[l]);
-          expect_dest[b][l] = 1'b1;
-        end
       end
       if (!taken && sw_valid && bank_of(sw_index) == b && (sw_write || !(mm_valid && !mm_write))) begin
         taken = 1'b1;
@@ -218,7 +218,13 @@ module tb_arbiter;
     mm_valid = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       #0.1;
-      expect_true(lane_wr_grant == 4'(1 << l) && bank_src[3] == 7'(1 << l), $sformatf("lane %0d write not next", l));
+      expect_true(lane_rd_grant == 4'(1 << l) && bank_dest[3] == 5'(1 << l), $sformatf("lane %0d read not next", l));
+      step();
+      lane_rd_valid[l] = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      #0.1;
+      expect_true(lane_wr_grant == 4'(1 << l) && bank_src[3] == 7'(1 << l), $sformatf("lane %0d write not after the reads", l));
       step();
       lane_wr_valid[l] = 1'b0;
     end
@@ -226,12 +232,6 @@ module tb_arbiter;
     expect_true(al_wr_grant && bank_src[3][WR_ALLOC], "allocator write not after the lane writes");
     step();
     al_wr_valid = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      #0.1;
-      expect_true(lane_rd_grant == 4'(1 << l) && bank_dest[3] == 5'(1 << l), $sformatf("lane %0d read not next", l));
-      step();
-      lane_rd_valid[l] = 1'b0;
-    end
     #0.1;
     expect_true(sw_grant && bank_src[3][WR_SWEEP] && bank_row[3] == 8'd40, "sweeper write not last");
     step();
@@ -272,11 +272,11 @@ module tb_arbiter;
     lane_wr_valid[2] = 1'b1;
     lane_wr_index[2] = at(7, 2);
     #0.1;
-    expect_true(lane_wr_grant == 4'b0100 && lane_rd_grant == '0 && bank_row[7] == 8'd2, "lane write did not beat its own read");
+    expect_true(lane_rd_grant == 4'b0100 && lane_wr_grant == '0 && bank_row[7] == 8'd1, "lane read did not beat its own write");
     step();
-    lane_wr_valid[2] = 1'b0;
+    lane_rd_valid[2] = 1'b0;
     #0.1;
-    expect_true(lane_rd_grant == 4'b0100, "lane read not granted after its write");
+    expect_true(lane_wr_grant == 4'b0100, "lane write not granted after its read");
     step();
     idle_inputs();
   endtask
