@@ -36,6 +36,23 @@ module sfu_tb;
   logic trst_n;
   logic tms;
   logic tdi;
+
+  // TAP inputs change just after the falling edge of tck. The run's class sets them through this
+  // block, because the simulator does not always re-evaluate logic behind a signal that a class
+  // task writes while no other clock runs.
+  logic tms_drive;
+  logic tdi_drive;
+
+  initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  always @(negedge tck) begin
+    #1;
+    tms = tms_drive;
+    tdi = tdi_drive;
+  end
   logic tdo;
   logic tdo_en;
   logic test_clk;
@@ -517,8 +534,8 @@ module sfu_tb;
 
     task tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
       @(negedge tck);
-      tms = tms_value;
-      tdi = tdi_value;
+      tms_drive = tms_value;
+      tdi_drive = tdi_value;
       @(posedge tck);
       tdo_value = tdo;
     endtask
@@ -571,7 +588,7 @@ module sfu_tb;
       clk_running = running;
       tap_clock(1, 0, out);
       @(negedge tck);
-      tms = 0;
+      tms_drive = 0;
     endtask
 
     task tap_dr(input int length, input logic [255:0] data_in, output logic [255:0] data_out);
@@ -2315,8 +2332,8 @@ module sfu_tb;
       test_clk = 1'b0;
       rst_n = 1'b0;
       trst_n = 1'b0;
-      tms = 1'b1;
-      tdi = 1'b0;
+      tms_drive = 1'b1;
+      tdi_drive = 1'b0;
       test_mode = 1'b0;
       scan_en = 1'b0;
       scan_in = '0;
