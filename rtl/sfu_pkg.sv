@@ -2,7 +2,7 @@
 package sfu_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int SLOTS = 8;
   localparam int CANDS = 4;
   localparam int BANKS = 16;
@@ -10,7 +10,7 @@ package sfu_pkg;
   localparam int INDEX_W = 12;
   localparam int ROW_W = 8;
   localparam int SLOT_W = 3;
-  localparam int LANE_W = 2;
+  localparam int LANE_W = $clog2(LANES);
   localparam int TILE_PIXELS = 128;
 
   // in-flight set
