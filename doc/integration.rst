@@ -47,6 +47,15 @@ Every port goes straight to or from a register placed near its pin. The pins
 of a bus sit in bit order along their edge. The neighbouring blocks' pin
 order follows the order written by the floorplan script.
 
+Rendering and the map manager
+-----------------------------
+
+The engine frees a culled index two frame stamps after the cull. That is safe
+only if every index map used in frame *f* was rendered no earlier than frame
+*f - 1* from a map to which every cull event had been applied, so the
+renderer must apply cull events before it renders the next frame's index
+maps. Events and map-manager responses are not ordered with each other.
+
 Test
 ----
 

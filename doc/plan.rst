@@ -16,7 +16,8 @@ The block is implemented flat in ASAP7 with 25 SRAM macros, full scan,
 memory BIST and an IEEE 1149.1 TAP. Ports and registers are listed in
 :doc:`interface`, and the notes for chip integration are in
 :doc:`integration`.
-The floorplan, clock tree and power grid are in :doc:`floorplan`.
+The floorplan, clock tree and power grid are in :doc:`floorplan`, and the
+protocol models and their findings in :doc:`model_findings`.
 
 .. contents::
    :local:
@@ -239,12 +240,18 @@ that passes enters its entries at the end of the same cycle, so the next
 cycle's check sees them.
 
 A blocked pixel stalls dispatch, and pixels behind it wait, so pixels are
-never reordered. A blocked sweeper index is skipped. A blocked evict waits and
+never reordered. A blocked sweeper index is skipped. The sweeper also skips
+an index that is a candidate of the pixel at the head of dispatch, admitted
+or not, or of the pixel offered behind it, so that it never stalls the pixel
+stream (it comes back to the index on its next pass). A blocked evict waits and
 tries again every cycle.
 
 The allocator and the map-manager port's load take indices from the free queue
 and enter them without a check, because a queued index has its bitmap bit set
-and a free record, which no other unit writes.
+and a free record, which no other unit writes. A sweeper visit or an evict may
+still hold an entry for such an index, having passed its check while the
+record was free. Neither of them writes a free record, so the rule that holds
+is at most one entry that may write an index, not one entry per index.
 
 Bank arbiter and crossbars
 --------------------------
@@ -281,8 +288,15 @@ Fusion lanes
 ------------
 
 A lane has eight pixel slots and takes at most one pixel every four cycles.
-It reads the valid candidates of each pixel on consecutive cycles, pixels in
-order of admission, and processes the records as they return.
+The pixel bus is registered at the lane, so a pixel enters its slot four
+cycles before the read of its first candidate reaches the macro. The lane
+reads the valid candidates of each pixel on consecutive cycles, pixels in
+order of admission, and processes the records as they return. The blend
+computes one component per cycle on shared units, so a pixel's last read (or
+its empty request) waits until four cycles after the previous pixel's last
+read. Without contention this never delays a read. The slot doubles as the
+write buffer: the fused record overwrites the pixel's fields as they are
+finished.
 
 Match test
 ~~~~~~~~~~
@@ -331,7 +345,7 @@ Pipeline
 ~~~~~~~~
 
 The read-modify-write loop of one candidate, counted from the macro read of
-candidate 0 (cycle 0), is at most 24 cycles without contention:
+candidate 0 (cycle 0), is 24 cycles without contention, the budget:
 
 =======================================================  ========
 step                                                     cycle
@@ -340,15 +354,22 @@ macro read and read-data register at the macro           0 to 1
 read crossbar, row register and lane register            2 to 3
 validity and normal test, three stages, candidate 0      4 to 6
 candidate 3 tested (four reads on consecutive cycles)    9
-best match                                               10
-blend (position, normal with reciprocal square root,      11 to 19
-radius, confidence)
-write crossbar and bank input register                   20 to 21
-macro write                                              22
+best match, confidence written to the slot               10
+c * n + w * m, x, y and z on consecutive cycles          10 to 13
+squared length Q                                         12 to 15
+table index and reciprocal square root                   16 to 17
+p - pm, position and radius written to the slot          17 to 21
+v * R, rounded, shifted and clamped, written             18 to 22
+write port loaded                                        22
+write crossbar and bank input register                   23
+macro write                                              24
 =======================================================  ========
 
-A slot is occupied from admission (three cycles before cycle 0) to the cycle
-after the write, about 26 cycles, so a lane taking a pixel every four cycles
+The divider for ``q`` runs on every live candidate while it is tested, so
+that ``q`` is ready at the pick.
+
+A slot is occupied from admission (four cycles before cycle 0) to the cycle
+after the write, about 28 cycles, so a lane taking a pixel every four cycles
 needs seven slots. The eighth covers contention.
 
 Unmatched pixels
@@ -362,7 +383,7 @@ freed when the allocator takes it.
 Allocator
 ---------
 
-The allocator keeps a queue of eight free indices. An index is queued only
+The allocator keeps a queue of 16 free indices. An index is queued only
 after its bitmap bit has been set, through the bitmap's read-modify-write
 pipeline. A word of the bitmap covers indices ``64w`` to ``64w + 63``
 (``index[11:6]`` is the word, ``index[5:0]`` the bit). The allocator also
@@ -427,6 +448,8 @@ its logic is not in reset, clear or BIST.
   read. An invalid record is not written, and the answer is EMPTY with the
   record as read.
 * Ops 2 and 3 answer BAD_OP at once.
+
+A FULL or BAD_OP response carries index 0 and data 0.
 
 No event is sent for a load or an evict.
 
