@@ -1,0 +1,30 @@
+# gatesyn script: sfu at the slow corner
+# usage: gatesyn tools/synth.tcl OUT_DIR THREADS RTL_FILES..
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+lassign $argv out_dir thread_count
+set rtl_files [lrange $argv 2 end]
+file mkdir $out_dir
+set_thread_count $thread_count
+
+# libraries, macros last since the first library sets the units
+read_liberty -dont_use $dont_use {*}$std_libs
+read_liberty {*}$macro_libs
+
+read_rtl -top $design {*}$rtl_files
+
+# Registers keep their source names and are neither joined nor dropped when constant, so
+# the sign-off check of the RTL against the netlist can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff [dict get $sdc_files func]
+
+synthesize -stages [file join $out_dir stages]
+
+report_results
+report_cell_usage -flat > [file join $out_dir cells.rpt]
+report_design_area > [file join $out_dir area.rpt]
+write_netlist [file join $out_dir $design.v]
