@@ -1,0 +1,53 @@
+# Placement: timing-driven global placement, scan chains, design repair, detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage clock_gates
+
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# cell area and utilization of each floorplan region
+source [file join [stage_dir floorplan] regions.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set region_report [open [file join [stage_dir place] regions.rpt] w]
+puts $region_report [format "%-18s %10s %10s %6s" region rows_um2 cells_um2 util]
+foreach {name left bottom right top} $regions {
+    lassign [lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$width > 0 && $height > 0} {
+            set row_area [expr {$row_area + double($width) * $height / $dbu / $dbu}]
+        }
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set cell_area [expr {$cell_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+        }
+    }
+    puts $region_report [format "%-18s %10.0f %10.0f %5.1f%%" $name $row_area $cell_area \
+        [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}]]
+}
+close $region_report
+puts [exec cat [file join [stage_dir place] regions.rpt]]
+
+save_stage place

@@ -1,0 +1,64 @@
+# Implementation settings of sfu, by stage
+
+set design sfu
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build [file join $root build flow]
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+
+# libraries: slow corner, all three thresholds
+set vts {L R SL}
+set lib_dir [file join $platform lib NLDM]
+set std_libs {}
+foreach vt $vts {
+    lappend std_libs \
+        [file join $lib_dir asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib] \
+        [file join $lib_dir asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz] \
+        [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz] \
+        [file join $lib_dir asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz] \
+        [file join $lib_dir asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz]
+}
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+set macro_libs [lmap master $macro_masters { file join $build lib $master.lib }]
+
+set tech_lef [file join $platform lef asap7_tech_1x_201209.lef]
+set cell_lefs [lmap vt $vts { file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { file join $platform lef $master.lef }]
+
+# cells kept out of synthesis and repair: the kit's slow and congested sizes, scan flops
+# and clock gates, which only the flow places, and DFFHQx4, which has no scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# constraints by mode; the first is the main one
+set modes {func capture bist shift}
+set sdc_files {}
+foreach mode $modes {
+    dict set sdc_files $mode [file join $root constraints ${design}_$mode.sdc]
+}
+
+# floorplan
+set utilization 0.62
+set aspect [expr {4.0 / 3.0}]
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_halo 2.0
+set bank_channel 14.0
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# power grid: bumps on a 50 um checkerboard with 16 um pads on M9
+set bump_pitch 50.0
+set bump_size 16.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_chains 16
+set lockup_latch DLLx1_ASAP7_75t_L
+
+# placement
+set place_density 0.70
