@@ -31,7 +31,8 @@ for macro in fakeram_256x128 fakeram7_64x256 fakeregfile_64x64; do
 done
 
 # reference: the RTL as word-level cells
-gatesyn ref --top sfu --lib $libs --ignore-assertions -o "$out/in/ref.v" \
+lib_options=$(for lib in $libs; do printf -- "--lib %s " "$lib"; done)
+gatesyn ref --top sfu $lib_options --ignore-assertions -o "$out/in/ref.v" \
   --findings "$out/in/findings.txt" "$@" > "$out/ref.log" 2>&1
 cp "$netlist" "$out/in/net.v"
 cp -r "$stages" "$out/in/stages"
