@@ -1,5 +1,5 @@
 # Placed timing of one mode at the slow corner, clocks still ideal
-# usage: MODE=func laypnr flow/report_modes.tcl
+# usage: MODE=func, run by the layout tool (see tools/tools.mk)
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is the placed
+design at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV
+derates and the locked uncertainties, as ``flow/report_modes.tcl`` reports it
+(func, capture and bist time the same core clock and agree). No run has
+reached the clock tree or routing yet, so overflow is the placer's final
+density overflow and there is no DRC count. Area is the synthesized cell area
+plus the 35,155 um2 of macros.
+
+=====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
+run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold    overflow  DRC             area (um2)
+=====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
+1      before        4      synthesis   229,114   -294 est.  --            --      --        --              67,134
+       ``8ac3957``
+2      ``8ac3957``   1-3    synthesis   104,587   --         --            --      --        --              49,492 / 53,758
+       to                                133,060                                                            / 58,216
+       ``4c1b2e3``                       164,468
+3      ``57fabd1``   4      placement   197,038   -291.4     -508.4        +19.8   0.099     not routed      62,864
+4      ``0034199``   2      placement   132,862   -649.5     -385.5        +18.7   0.098     not routed      53,814
+=====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
+
+Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`.
