@@ -39,7 +39,9 @@ cp -r "$stages" "$out/in/stages"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$out/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'sfu'
 verilog_design2_top: 'sfu'
 liberty_files: [${lib_list%, }]
