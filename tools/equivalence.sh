@@ -51,6 +51,8 @@ coarse_cells: true
 clock: ['clk', 'test_clk', 'tck']
 control_rule: off
 constants: {test_mode: 0, scan_en: 0}
+reset: {rst_n: 0, trst_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1800
