@@ -8,9 +8,6 @@ load_stage taps
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The TAP, the clock controller and the reset synchronizer stay out of the chains.
-set unscanned {u_tap. u_occ. u_rst_sync.}
-
 set scan_enable [$block findNet scan_en]
 set swapped 0
 set kept 0

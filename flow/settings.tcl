@@ -56,7 +56,8 @@ set bump_size 16.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# scan
+# scan: the TAP, the clock controller and the reset synchronizer stay out of the chains
+set unscanned {u_tap. u_occ. u_rst_sync.}
 set scan_chains 16
 set lockup_latch DLLx1_ASAP7_75t_L
 

@@ -1,5 +1,4 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets.
-# usage: openroad -no_init -exit scripts/check_floorplan.tcl [DEF]; exits 1 on any failure
+# Floorplan and scan rules on the placed DEF, or on the DEF that CHECK_DEF names; exits 1 on a failure
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -194,7 +193,6 @@ verdict "clock corner" [expr {$corner_distance <= 10.0 && $beside <= 2.0}] \
     [format "clk %.1f um from the northeast corner, test_clk %.1f um from clk" $corner_distance $beside]
 
 # scan: every core flop is a scan flop on scan_en, in 16 chains within one flop of each other
-set unscanned {u_tap. u_occ. u_rst_sync.}
 set plain {}
 set scan_flops {}
 foreach inst $cells {
