@@ -29,6 +29,8 @@ Equivalence
 The equivalence checker ran on the synthesized netlist at LANES = 2 (commit
 ``57e74b8``, with the job's input list corrected in the next commit) and
 ended after 540 s without an answer (exit 2): it found no relation for 518
-registers and asked for the reset to be named. A second try names ``rst_n``
-and ``trst_n`` as resets. The check is left out of ``make ci`` until it
+registers and asked for the reset to be named. A second try (commit
+``bd964ca``) named ``rst_n`` and ``trst_n`` as resets and ran out of its
+1,800 s budget without an answer. At 133,000 cells the next try should take
+the design unit by unit. The check is left out of ``make ci`` until it
 decides, and stands in ``signoff/pending``.
