@@ -20,6 +20,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Registers that share an enable of eight bits or more take an integrated clock gate in place
+# of their hold multiplexers; the layout opens the gates' test pins on scan_en.
+unset_dont_use ICGx2_ASAP7_75t_R
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+
 read_sdc -read_dir /opt/signoff [dict get $sdc_files func]
 
 synthesize -stages [file join $out_dir stages]
