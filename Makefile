@@ -5,7 +5,9 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
-FLOW := build/flow
+# FLOW=build/NAME keeps a second copy of the flow's results apart from the main one
+FLOW ?= build/flow
+export FLOW_BUILD := $(abspath $(FLOW))
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/common.tcl

@@ -3,6 +3,9 @@
 set design sfu
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [file join $root build flow]
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build [file normalize $::env(FLOW_BUILD)]
+}
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 
 # libraries: slow corner, all three thresholds
