@@ -7,7 +7,7 @@ derates and the locked uncertainties, as ``flow/report_modes.tcl`` reports it
 (func, capture and bist time the same core clock and agree). No run has
 reached the clock tree or routing yet, so overflow is the placer's final
 density overflow and there is no DRC count. Area is the synthesized cell area
-plus the 35,155 um2 of macros.
+without the 35,155 um2 of macros.
 
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold    overflow  DRC             area (um2)
@@ -19,9 +19,11 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
        ``4c1b2e3``                       164,468
 3      ``57fabd1``   4      placement   197,038   -291.4     -508.4        +19.8   0.099     not routed      62,864
 4      ``0034199``   2      placement   132,862   -649.5     -385.5        +18.7   0.098     not routed      53,814
+5      ``7638034``   2      placement   109,285   -247.3     -245.7        -5.2    0.099     not routed      51,745
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
-Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`.
+Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
+:doc:`clock_gating`.
 
 Equivalence
 -----------
