@@ -21,8 +21,8 @@ Core clock and reset
 port      dir    width  description
 ========  =====  =====  ==========================================================
 clk       in     1      core clock, 0.680 ns, enters at the northeast corner
-rst_n     in     1      core reset, active low, asserted asynchronously, released
-                        through a two-flop synchronizer, at least 4 cycles long
+rst_n     in     1      core reset, active low, sampled by a two-flop
+                        synchronizer, at least 4 cycles long
 ========  =====  =====  ==========================================================
 
 Measurement stream (west edge)

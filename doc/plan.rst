@@ -494,10 +494,12 @@ buffer side, the sweeper, and the BIST controller with its collars.
 Resets
 ~~~~~~
 
-``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer on the core clock. The core uses the synchronized reset as a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. In
-``test_mode`` the synchronizer is bypassed. The synchronized reset, delayed
+``rst_n`` is sampled by a two-flop synchronizer on the core clock, so both
+its assertion and its release reach the core on the second clock edge. The
+core uses the synchronized reset as a synchronous reset, because no ASAP7
+scan flop has an asynchronous one, and the synchronizer has no asynchronous
+clear either: a clear would carry the raw pin straight to the data and enable
+pins of the core's registers. In ``test_mode`` the synchronizer is bypassed. The synchronized reset, delayed
 by one register, is the engine reset. An exit from BIST produces the same
 engine reset for one cycle.
 

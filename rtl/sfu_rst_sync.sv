@@ -9,15 +9,11 @@ module sfu_rst_sync (
   logic meta_n;
   logic sync_n;
 
-  // assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta_n <= 1'b0;
-      sync_n <= 1'b0;
-    end else begin
-      meta_n <= 1'b1;
-      sync_n <= meta_n;
-    end
+  // The core resets synchronously, so the pin is sampled on both edges of the reset. An
+  // asynchronous clear here would let the raw pin reach the core's data and enable pins.
+  always_ff @(posedge clk) begin
+    meta_n <= rst_n;
+    sync_n <= meta_n;
   end
 
   // The tester controls the reset directly in scan, so the pin bypasses the flops.

@@ -91,3 +91,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["meas_tdata[136]", "meas_tdata[137]", "meas_tdata[138]", "meas_tdata[139]",
+         "meas_tdata[148]", "meas_tdata[149]", "meas_tdata[150]", "meas_tdata[151]",
+         "win_tdata[13]", "win_tdata[14]", "win_tdata[15]", "win_tdata[45]", "win_tdata[46]", "win_tdata[47]",
+         "win_tdata[77]", "win_tdata[78]", "win_tdata[79]", "win_tdata[109]", "win_tdata[110]", "win_tdata[111]",
+         "win_tdata[141]", "win_tdata[142]", "win_tdata[143]", "win_tdata[173]", "win_tdata[174]", "win_tdata[175]",
+         "win_tdata[205]", "win_tdata[206]", "win_tdata[207]", "win_tdata[237]", "win_tdata[238]", "win_tdata[239]",
+         "win_tdata[269]", "win_tdata[270]", "win_tdata[271]", "win_tdata[301]", "win_tdata[302]", "win_tdata[303]",
+         "win_tdata[333]", "win_tdata[334]", "win_tdata[335]", "win_tdata[365]", "win_tdata[366]", "win_tdata[367]",
+         "win_tdata[397]", "win_tdata[398]", "win_tdata[399]", "win_tdata[429]", "win_tdata[430]", "win_tdata[431]",
+         "win_tdata[461]", "win_tdata[462]", "win_tdata[463]", "win_tdata[493]", "win_tdata[494]", "win_tdata[495]"]
+reason = "the fusion uses radius >> 4 and weight >> 4, so the low four bits of both measurement fields go unread, and bits 15:13 of every window subpixel are spare"
+
+# Clock and reset crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n is sampled by the two-stage synchronizer u_rst_sync, and the core uses its output as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizer is bypassed, so the tester drives the core reset from rst_n directly and changes it only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 provides; it is released with tck held, so no TAP register sees it change near an edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done", "u_tap.bist_select"]
+reason = "BIST done crosses into tck and the TAP's BIST select into clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_backgrounds"]
+reason = "the background choice is written through the TAP before BIST is selected, and the controller loads it only at the start of a run, after the select has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bist_ctrl.active", "g_bank[*].u_bank.u_collar.bist_fail", "g_bank[*].u_bank.u_collar.bist_fail_addr",
+        "u_winbuf.g_macro[*].u_wrap.u_collar.bist_fail", "u_winbuf.g_macro[*].u_wrap.u_collar.bist_fail_addr",
+        "u_bitmap.u_collar.bist_fail", "u_bitmap.u_collar.bist_fail_addr"]
+to = ["u_tap.status_shift"]
+reason = "BIST results are captured by the TAP as a snapshot beside the synchronized done bit; they stop changing before done rises, and a capture counts only when its done bit reads 1"

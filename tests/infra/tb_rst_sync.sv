@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release on the second clk edge, pin bypass in test mode
+// Reset synchronizer: assertion and release on the second clk edge, pin bypass in test mode
 module tb_rst_sync;
 
   logic clk = 1'b0;
@@ -27,12 +27,23 @@ module tb_rst_sync;
   endtask
 
   initial begin
-    // assertion between edges takes effect at once
-    #0.3;
+    // let the flops settle from their start state
+    repeat (3) @(posedge clk);
+    #0.1;
+    expect_true(rst_sync_n === 1'b1, "not out of reset at the start");
+
+    // assertion: the pin is sampled, so the output falls on the second edge
+    @(negedge clk);
     rst_n = 1'b0;
     #0.1;
-    expect_true(rst_sync_n === 1'b0, "reset not asserted without a clock edge");
-    #4;
+    expect_true(rst_sync_n === 1'b1, "asserted without a clock edge");
+    @(posedge clk);
+    #0.1;
+    expect_true(rst_sync_n === 1'b1, "asserted after one edge");
+    @(posedge clk);
+    #0.1;
+    expect_true(rst_sync_n === 1'b0, "not asserted after two edges");
+    repeat (2) @(posedge clk);
 
     // release: low after the first edge, high after the second
     @(negedge clk);
@@ -44,18 +55,17 @@ module tb_rst_sync;
     #0.1;
     expect_true(rst_sync_n === 1'b1, "not released after two edges");
 
-    // a pulse shorter than a clock cycle still resets
-    #0.2;
+    // a pulse of one cycle, sampled by one edge, gives one cycle of reset
+    @(negedge clk);
     rst_n = 1'b0;
-    #0.3;
+    @(negedge clk);
     rst_n = 1'b1;
-    expect_true(rst_sync_n === 1'b0, "short pulse lost");
     @(posedge clk);
     #0.1;
-    expect_true(rst_sync_n === 1'b0, "short pulse released too early");
-    repeat (2) @(posedge clk);
+    expect_true(rst_sync_n === 1'b0, "one-cycle pulse lost");
+    @(posedge clk);
     #0.1;
-    expect_true(rst_sync_n === 1'b1, "short pulse not released");
+    expect_true(rst_sync_n === 1'b1, "one-cycle pulse held too long");
 
     // test mode follows the pin both ways without a clock edge
     test_mode = 1'b1;
@@ -70,10 +80,7 @@ module tb_rst_sync;
     expect_true(rst_sync_n === 1'b1, "bypass did not release");
     test_mode = 1'b0;
     #0.1;
-    expect_true(rst_sync_n === 1'b0, "flops not reset through the bypass pulse");
-    repeat (2) @(posedge clk);
-    #0.1;
-    expect_true(rst_sync_n === 1'b1, "not released after test mode");
+    expect_true(rst_sync_n === 1'b1, "a pulse between edges reached the flops");
 
     if (errors == 0) begin
       $display("tb_rst_sync: %0d passed, 0 failed", checks);
