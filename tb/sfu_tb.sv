@@ -741,6 +741,11 @@ module sfu_tb;
     longint workload_misses;
 
     function void push_workload();
+      push_workload_sharing($urandom_range(128, 2047), -1, 0);
+    endfunction
+
+    // a workload pixel whose candidate at a position is replaced by another record, when shared >= 0
+    function void push_workload_sharing(input int weight, input int shared, input int position);
       int seq;
       int group;
       int row;
@@ -753,6 +758,8 @@ module sfu_tb;
       row = (seq / 4) % pool_rows;
       for (int k = 0; k < 4; k++)
         index[k] = pool[4*group+k][row];
+      if (shared >= 0)
+        index[position] = shared;
       depth = $urandom_range(2000, 60000);
       for (int k = 0; k < 4; k++)
         w[32*k+:32] = subpixel(index[k], k < workload_cands, depth + ((k % 2 == 1) ? -(3 * k + 1) : (3 * k + 1)));
@@ -760,7 +767,7 @@ module sfu_tb;
         w[32*k+:32] = subpixel(index[k%4], (k % 4) < workload_cands, depth + $urandom_range(40) - 20);
       for (int k = 12; k < 16; k++)
         w[32*k+:32] = subpixel($urandom_range(4095), 1'($urandom_range(1)), depth + 300 + $urandom_range(2000));
-      push_pixel(meas_near(model.rec[index[0]], depth, $urandom_range(128, 2047)), w, matched);
+      push_pixel(meas_near(model.rec[index[0]], depth, weight), w, matched);
       if (!matched)
         workload_misses++;
     endfunction
@@ -791,6 +798,50 @@ module sfu_tb;
         default: ;
       endcase
       push_pixel(m, w, matched);
+    endfunction
+
+    // Every subpixel lies within four of the depth gate's edge, above or below the measured depth,
+    // and names its own pool record: all outside the gate, or a mix of both sides of the edge.
+    function void push_gate_edge(input int gate, input bit all_outside);
+      int depth;
+      int index;
+      int offset;
+      logic [WIN_W-1:0] w;
+      bit matched;
+      depth = $urandom_range(gate + 8, 65535 - gate - 8);
+      for (int k = 0; k < SUBPIXELS; k++) begin
+        if (all_outside || $urandom_range(1))
+          offset = gate + $urandom_range(1, 4);
+        else
+          offset = gate - $urandom_range(0, (gate < 3) ? gate : 3);
+        index = pool[k][$urandom_range(pool_rows - 1)];
+        w[32*k+:32] = subpixel(index, 1'b1, $urandom_range(1) ? depth + offset : depth - offset);
+      end
+      push_pixel(meas_near(model.rec[index], depth, $urandom_range(64, 1024)), w, matched);
+    endfunction
+
+    // four of the first appended records inside the depth gate, none facing the measurement
+    function void push_reversed(input int appended);
+      int depth;
+      int index [$];
+      logic [WIN_W-1:0] w;
+      meas_t m;
+      bit matched;
+      depth = $urandom_range(2000, 50000);
+      while (index.size() < 4) begin
+        int pick;
+        pick = append_log[$urandom_range(appended - 1)];
+        if (!(pick inside {index}))
+          index.push_back(pick);
+      end
+      w = empty_window();
+      foreach (index[k])
+        w[32*(4*k+$urandom_range(3))+:32] = subpixel(index[k], 1'b1, depth + spread(100));
+      m = meas_near(model.rec[index[0]], depth, $urandom_range(4095));
+      m.nz = -16'sd16000;
+      push_pixel(m, w, matched);
+      if (matched)
+        fail("bench: a reversed pixel matched");
     endfunction
 
     function void push_marker();
@@ -1117,6 +1168,7 @@ module sfu_tb;
     endtask
 
     task test_unmatched();
+      int first_append;
       int rate;
       longint start_cycle;
       longint start_pixels;
@@ -1142,10 +1194,28 @@ module sfu_tb;
         fail($sformatf("%0d appends for 2201 unmatched pixels", model.appends));
       case_end();
       read_back("unmatched", 64);
+
+      // Each pixel names four of the records appended above, inside the depth gate, with its normal
+      // reversed: four reads, then an append. The appends are written among the lane reads.
+      case_begin("appends-beside-reads", "unmatched pixels that read four candidates: each append read back");
+      model.check_append_order = 0;
+      first_append = append_log.size();
+      for (int i = 0; i < 600; i++) begin
+        while (meas_q.size() >= 8)
+          @(posedge clk);
+        push_reversed(first_append);
+      end
+      drain("appends beside reads");
+      for (int i = first_append; i < append_log.size(); i++)
+        mm_evict(append_log[i]);
+      mm_wait_idle("appends beside reads");
+      case_end();
     endtask
 
     task test_conflicts();
       cfg_t c;
+      int shared [$];
+      int first_load;
       power_up();
       evt_ready_pct = 85;
       mm_rsp_ready_pct = 70;
@@ -1175,12 +1245,84 @@ module sfu_tb;
       drain("conflicts");
       $display("NOTE conflicts: %0d pixels, %0d appended, pool of %0d", model.next_seq(), model.appends,
                conf_pool.size());
+
+      // With the events held, ten unmatched pixels fill the event FIFO and the allocator's output,
+      // and the ones after them wait in the lowest slots of both lanes, so the next pixels take deeper
+      // and deeper slots. In each round a pixel picks a shared record, and the pixel two behind it
+      // names that record too and must wait for its write.
+      case_begin("conflicts-deep", "two pixels, one surfel, at any candidate position and any lane slot");
+      c = CFG_RESET;
+      c.frame_stamp = 8'd5;
+      push_cfg(c);
+      mm_rsp_ready_pct = 100;
+      fill_pool(8, "deep conflicts fill");
+      first_load = loaded_log.size();
+      for (int i = 0; i < 8; i++)
+        mm_load(make_record(1, 5, 200, 30, 0, 0, 256, spread(1 << 18), spread(1 << 18), spread(1 << 18)));
+      mm_wait_idle("shared records");
+      for (int i = first_load; i < loaded_log.size(); i++)
+        shared.push_back(loaded_log[i]);
+      workload_misses = 0;
+      for (int held = 0; held < 7; held++) begin
+        evt_block = 1;
+        repeat (10)
+          push_unmatched(256);
+        wait_streams_empty("deep conflicts");
+        repeat (100) @(posedge clk);
+        repeat (2 * held)
+          push_unmatched(256);
+        for (int round = 0; round < 35; round++) begin
+          push_workload_sharing(16, shared[round % 8], (round / 2) % 4);
+          push_workload_sharing(16, -1, 0);
+          push_workload_sharing(16, shared[round % 8], (round / 8) % 4);
+          while (meas_q.size() > 6 && cycle - last_pixel_cycle < 300)
+            @(posedge clk);
+        end
+        wait_streams_empty("deep conflicts");
+        repeat (60) @(posedge clk);
+        drain("deep conflicts");
+      end
+      if (workload_misses != 0)
+        fail($sformatf("bench: %0d deep-conflict pixels were not matched", workload_misses));
+      case_end();
+
+      case_begin("zero-normal", "a blended normal of zero length leaves the record's normal unchanged");
+      c.normal_gate = -16'sd2;
+      push_cfg(c);
+      first_load = loaded_log.size();
+      mm_load(make_record(1, 5, 7, 30, 0, 0, 0, 4096, -8192, 12288));
+      mm_load(make_record(1, 5, 2, 30, 1, -1, 0, 4096, -8192, 12288));
+      mm_wait_idle("zero-normal records");
+      for (int i = first_load; i < loaded_log.size(); i++) begin
+        int depth;
+        bit matched;
+        meas_t m;
+        depth = $urandom_range(2000, 50000);
+        m = make_meas(4096 + spread(4000), -8192 + spread(4000), 12288 + spread(4000), 0, 0, 0, depth, 16);
+        if (i == first_load) begin
+          m.nx = 16'($urandom_range(63));
+          m.ny = 16'($urandom_range(63));
+          m.nz = 16'($urandom_range(63));
+        end else begin
+          m.nx = -16'sd128;
+          m.ny = 16'sd128;
+        end
+        push_pixel(m, single_window(loaded_log[i], depth), matched);
+        if (!matched)
+          fail("bench: a zero-normal pixel did not match");
+      end
+      c.normal_gate = 16'sd11585;
+      push_cfg(c);
+      drain("zero normal");
+      case_end();
+
       mm_rsp_ready_pct = 100;
       read_back("conflicts", 0);
     endtask
 
     task test_streams();
       cfg_t c;
+      int gate_values [4] = '{256, 5, 1000, 20000};
       int rate;
       longint start_cycle;
       longint start_pixels;
@@ -1283,6 +1425,23 @@ module sfu_tb;
       meas_gap_pct = 0;
       win_gap_pct = 0;
       drain("configuration beats");
+      case_end();
+
+      case_begin("depth-gate-edges", "subpixels one to four outside the depth gate and up to three inside, both sides");
+      c = CFG_RESET;
+      c.frame_stamp = 8'd7;
+      foreach (gate_values[g]) begin
+        c.depth_gate = 16'(gate_values[g]);
+        push_cfg(c);
+        for (int i = 0; i < 24; i++) begin
+          while (meas_q.size() >= 8)
+            @(posedge clk);
+          push_gate_edge(gate_values[g], i % 2 == 0);
+        end
+      end
+      c.depth_gate = 16'd256;
+      push_cfg(c);
+      drain("depth gate edges");
       case_end();
 
       case_begin("streams-tiles", "tile misalignment events with the right seq, traffic continues");
@@ -1659,6 +1818,24 @@ module sfu_tb;
       pump(200, GEN_MIXED, 8);
       drain("backpressure");
       case_end();
+
+      // Pixels eight cycles apart find every lane ready, so dispatch alternates between the lanes,
+      // and the allocator, also alternating, takes the waiting appends back in pixel order.
+      case_begin("lanes-round-robin", "events held, spaced unmatched pixels wait in both lanes: appends in pixel order");
+      model.check_append_order = 1;
+      evt_block = 1;
+      for (int i = 0; i < 24; i++) begin
+        longint start;
+        push_unmatched($urandom_range(4095));
+        start = cycle;
+        while ((meas_q.size() > 0 || meas_busy) && cycle - start < 200)
+          @(posedge clk);
+        repeat (8) @(posedge clk);
+      end
+      repeat (100) @(posedge clk);
+      drain("lanes round robin");
+      model.check_append_order = 0;
+      case_end();
       read_back("backpressure", 60);
     endtask
 
@@ -1894,6 +2071,64 @@ module sfu_tb;
       if (out[31:0] != IDCODE)
         fail($sformatf("IDCODE %h after trst_n in an IR scan", out[31:0]));
       case_end();
+
+      case_begin("tap-states", "IR scans through Pause-IR and Exit2-IR, Capture and Update straight to Exit1 and Select");
+      tap_ir(IR_IDCODE, captured);
+
+      // BYPASS in two halves, from Capture-IR straight to Exit1-IR and a pause
+      tap_clock(1, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      captured = '0;
+      tap_clock(0, 1, captured[0]);
+      tap_clock(1, 1, captured[1]);
+      tap_clock(0, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(0, 1, captured[2]);
+      tap_clock(1, 1, captured[3]);
+      if (captured != 4'b0001)
+        fail($sformatf("IR captured %b through Pause-IR, expected 0001", captured));
+
+      // Update-IR to Select-DR, an empty DR scan, Update-DR to Select-DR, then the bypass bit
+      tap_clock(1, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(0, 0, unused);
+      pattern = {$urandom, $urandom};
+      out = '0;
+      for (int i = 0; i < 40; i++)
+        tap_clock(i == 39, pattern[i], out[i]);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      if (out[0] != 1'b0 || out[39:1] != pattern[38:0])
+        fail($sformatf("%h shifted out for %h after a paused IR scan of BYPASS", out[39:0], pattern[39:0]));
+
+      // IDCODE, Exit2-IR straight to Update-IR
+      tap_clock(1, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_clock(0, 0, unused);
+      for (int i = 0; i < IR_W; i++)
+        tap_clock(i == IR_W - 1, IR_IDCODE[i], unused);
+      tap_clock(0, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(1, 0, unused);
+      tap_clock(0, 0, unused);
+      tap_dr(32, '0, out);
+      if (out[31:0] != IDCODE)
+        fail($sformatf("IDCODE %h after an IR scan ended from Exit2-IR", out[31:0]));
+      case_end();
+
       if (tdo_en_checks < 200)
         fail("bench: tdo_en was hardly checked");
       clk_running = 1;
@@ -2184,8 +2419,9 @@ module sfu_tb;
       return -1;
     endfunction
 
+    // A fault that the selected backgrounds cannot find must leave every fail flag clear.
     task fault_trial(input int m, input fault_kind_t kind, input int address, input int bit_index,
-                               input logic [1:0] backgrounds, input string name);
+                               input logic [1:0] backgrounds, input bit detectable, input string name);
       logic [255:0] status;
       longint cycles;
       int expected;
@@ -2195,17 +2431,17 @@ module sfu_tb;
       remove();
       $display("NOTE %s in macro %0d (%s) at %0d bit %0d: %s", name, m, macro_path(m), address, bit_index,
                status_text(status));
-      if (expected < 0)
-        fail($sformatf("bench: %s is not detected by the march model", name));
+      if ((expected >= 0) != detectable)
+        fail($sformatf("bench: the march model %s %s", (expected >= 0) ? "detects" : "misses", name));
       for (int n = 0; n < MACROS; n++) begin
-        if (n == m) begin
+        if (n == m && detectable) begin
           if (!status[9*n+8])
             fail($sformatf("%s in macro %0d not detected", name, m));
           else if (status[9*n+:8] != 8'(expected))
             fail($sformatf("%s in macro %0d: first failing address %0d, expected %0d", name, m, status[9*n+:8],
                            expected));
         end else if (status[9*n+8]) begin
-          fail($sformatf("%s in macro %0d: macro %0d flagged too", name, m, n));
+          fail($sformatf("%s in macro %0d: macro %0d flagged at address %0d", name, m, n, status[9*n+:8]));
         end
       end
       bist_exit(name);
@@ -2219,16 +2455,27 @@ module sfu_tb;
       tap_pause = 1;
       tap_clock(0, 0, unused);
       case_begin("bist-faults", "each fault class in one macro: fail flag of exactly that macro, first failing address");
-      fault_trial(3, FAULT_STUCK_0, 77, 40, 2'b01, "stuck-at-0");
-      fault_trial(18, FAULT_STUCK_1, 20, 200, 2'b01, "stuck-at-1");
-      fault_trial(24, FAULT_TRANSITION_UP, 33, 5, 2'b01, "transition up");
-      fault_trial(12, FAULT_TRANSITION_DOWN, 200, 127, 2'b01, "transition down");
+      fault_trial(3, FAULT_STUCK_0, 77, 40, 2'b01, 1, "stuck-at-0");
+      fault_trial(18, FAULT_STUCK_1, 20, 200, 2'b01, 1, "stuck-at-1");
+      fault_trial(24, FAULT_TRANSITION_UP, 33, 5, 2'b01, 1, "transition up");
+      fault_trial(12, FAULT_TRANSITION_DOWN, 200, 127, 2'b01, 1, "transition down");
       set_coupling(1, 1'b1, 1'b0);
-      fault_trial(7, FAULT_COUPLING_INVERT, 100, 9, 2'b01, "coupling, invert on rise");
-      fault_trial(0, FAULT_WORD_AND, 254, 0, 2'b01, "wired-AND bridge between words");
-      fault_trial(23, FAULT_WORD_OR, 62, 255, 2'b01, "wired-OR bridge between words");
-      fault_trial(15, FAULT_BIT_AND, 128, 62, 2'b10, "wired-AND bridge between bits");
-      fault_trial(24, FAULT_BIT_OR, 0, 10, 2'b10, "wired-OR bridge between bits");
+      fault_trial(7, FAULT_COUPLING_INVERT, 100, 9, 2'b01, 1, "coupling, invert on rise");
+      fault_trial(0, FAULT_WORD_AND, 254, 0, 2'b01, 1, "wired-AND bridge between words");
+      fault_trial(23, FAULT_WORD_OR, 62, 255, 2'b01, 1, "wired-OR bridge between words");
+      fault_trial(15, FAULT_BIT_AND, 128, 62, 2'b10, 1, "wired-AND bridge between bits");
+      fault_trial(24, FAULT_BIT_OR, 0, 10, 2'b10, 1, "wired-OR bridge between bits");
+      case_end();
+
+      case_begin("bist-solid-only", "TEST_SEL 01 runs the solid background alone, which cannot find a bridge between bits");
+      fault_trial(5, FAULT_BIT_AND, 130, 64, 2'b01, 0, "wired-AND bridge between bits, solid background alone");
+      case_end();
+
+      // In the last descending element the falling write to word 40 sets word 41, which that element
+      // has already passed, so only the final up(r0) finds it, in a run of reads on consecutive cycles.
+      case_begin("bist-last-element", "a coupling fault that only the final read element finds, in the bitmap");
+      set_coupling(1, 1'b0, 1'b1);
+      fault_trial(24, FAULT_COUPLING_FORCE, 40, 17, 2'b01, 1, "coupling, fall forces 1");
       case_end();
       traffic_check("after the fault runs");
     endtask
@@ -2461,11 +2708,11 @@ module sfu_tb;
         control.test_workload();
       end
       "unmatched": begin
-        cycle_limit = 6000;
+        cycle_limit = 20000;
         control.test_unmatched();
       end
       "conflicts": begin
-        cycle_limit = 12000;
+        cycle_limit = 30000;
         control.test_conflicts();
       end
       "streams": begin
