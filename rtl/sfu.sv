@@ -132,12 +132,37 @@ module sfu
   );
 
   // engine reset: core reset, or the exit from BIST
+  // Every unit takes its own copy of the reset register, loaded from the synchronizer like
+  // the original, so that no single net has to reach every control register of the core.
+  logic eng_rst_next;
   logic eng_rst;
+  logic rst_winbuf;
+  logic rst_intake;
+  logic rst_gate;
+  logic rst_dispatch;
+  logic [LANES-1:0] rst_lane;
+  logic rst_arbiter;
+  logic rst_alloc;
+  logic rst_sweeper;
+  logic rst_mm;
+  logic rst_events;
   logic clear_active;
   logic [ROW_W-1:0] clear_row;
 
+  assign eng_rst_next = !rst_sync_n || bist_exit;
+
   always_ff @(posedge core_clk) begin
-    eng_rst <= !rst_sync_n || bist_exit;
+    eng_rst <= eng_rst_next;
+    rst_winbuf <= eng_rst_next;
+    rst_intake <= eng_rst_next;
+    rst_gate <= eng_rst_next;
+    rst_dispatch <= eng_rst_next;
+    rst_lane <= {LANES{eng_rst_next}};
+    rst_arbiter <= eng_rst_next;
+    rst_alloc <= eng_rst_next;
+    rst_sweeper <= eng_rst_next;
+    rst_mm <= eng_rst_next;
+    rst_events <= eng_rst_next;
   end
 
   sfu_clear u_clear (
@@ -148,9 +173,24 @@ module sfu
   );
 
   // ports close during reset, the clear and BIST
+  // The hold is registered, one copy per port, from the next values of the reset and the
+  // clear, so the readies leave from registers and rise on the same edge as before. Only the
+  // BIST hold is taken one cycle late, because the select arrives from the TAP at no fixed
+  // cycle anyway; what a port takes in that cycle keeps the engine busy until it is done.
+  logic clear_next;
+  logic hold_next;
+  logic winbuf_hold;
   logic intake_hold;
+  logic mm_hold;
 
-  assign intake_hold = eng_rst || clear_active || bist_hold || bist_active;
+  assign clear_next = eng_rst || (clear_active && clear_row != ROW_W'(CLEAR_CYCLES - 1));
+  assign hold_next = eng_rst_next || clear_next || bist_hold || bist_active;
+
+  always_ff @(posedge core_clk) begin
+    winbuf_hold <= hold_next;
+    intake_hold <= hold_next;
+    mm_hold <= hold_next;
+  end
 
   // configuration
   cfg_t cfg;
@@ -176,9 +216,9 @@ module sfu
 
   sfu_winbuf u_winbuf (
     .clk       (core_clk),
-    .rst       (eng_rst),
+    .rst       (rst_winbuf),
     .scan_en   (scan_en),
-    .hold      (intake_hold),
+    .hold      (winbuf_hold),
     .win_valid (win_tvalid),
     .win_ready (win_tready),
     .win_data  (win_tdata),
@@ -203,7 +243,7 @@ module sfu
 
   sfu_intake u_intake (
     .clk            (core_clk),
-    .rst            (eng_rst),
+    .rst            (rst_intake),
     .hold           (intake_hold),
     .meas_valid     (meas_tvalid),
     .meas_ready     (meas_tready),
@@ -235,7 +275,7 @@ module sfu
 
   sfu_depth_gate u_depth_gate (
     .clk        (core_clk),
-    .rst        (eng_rst),
+    .rst        (rst_gate),
     .depth_gate (cfg.depth_gate),
     .in_valid   (ip_valid),
     .in_ready   (ip_ready),
@@ -289,7 +329,7 @@ module sfu
 
   sfu_dispatch u_dispatch (
     .clk            (core_clk),
-    .rst            (eng_rst),
+    .rst            (rst_dispatch),
     .in_valid       (gp_valid),
     .in_ready       (gp_ready),
     .in_pixel       (gp_pixel),
@@ -364,7 +404,7 @@ module sfu
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     sfu_lane #(.LANE_ID(l)) u_lane (
       .clk            (core_clk),
-      .rst            (eng_rst),
+      .rst            (rst_lane[l]),
       .scan_en        (scan_en),
       .normal_gate    (cfg.normal_gate),
       .frame_stamp    (cfg.frame_stamp),
@@ -405,7 +445,7 @@ module sfu
 
   sfu_bank_arbiter u_bank_arbiter (
     .clk         (core_clk),
-    .rst         (eng_rst),
+    .rst         (rst_arbiter),
     .lane_rd_valid (lane_rd_valid),
     .lane_rd_index (lane_rd_index),
     .lane_rd_grant (lane_rd_grant),
@@ -525,7 +565,7 @@ module sfu
 
   sfu_allocator u_allocator (
     .clk          (core_clk),
-    .rst          (eng_rst),
+    .rst          (rst_alloc),
     .clear_active (clear_active),
     .clear_row    (clear_row),
     .frame_stamp  (cfg.frame_stamp),
@@ -562,7 +602,7 @@ module sfu
 
   sfu_sweeper u_sweeper (
     .clk          (core_clk),
-    .rst          (eng_rst),
+    .rst          (rst_sweeper),
     .scan_en      (scan_en),
     .enable       (!(clear_active || bist_hold || bist_active)),
     .cfg          (cfg),
@@ -589,8 +629,8 @@ module sfu
 
   sfu_mm_port u_mm_port (
     .clk          (core_clk),
-    .rst          (eng_rst),
-    .hold         (intake_hold),
+    .rst          (rst_mm),
+    .hold         (mm_hold),
     .frame_stamp  (cfg.frame_stamp),
     .req_valid    (mm_req_valid),
     .req_ready    (mm_req_ready),
@@ -629,7 +669,7 @@ module sfu
 
   sfu_event_port u_event_port (
     .clk          (core_clk),
-    .rst          (eng_rst),
+    .rst          (rst_events),
     .alloc_valid  (ev_alloc_valid),
     .alloc_ready  (ev_alloc_ready),
     .alloc_data   (ev_alloc_data),

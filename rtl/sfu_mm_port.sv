@@ -2,8 +2,10 @@
 // The port serves one request at a time and takes the next only after the response
 // has been taken. A load asks the allocator for a free index and writes the record
 // there, valid forced, through the bank arbiter. An evict waits until its index is
-// not in flight, reads the record and writes a live one culled. The index and record
-// registers double as the response, so the response leaves straight from registers.
+// not in flight, reads the record and writes a live one culled. The record register
+// doubles as the response data, and the response index has a copy of its own beside the
+// port, so the response leaves straight from registers. The request fields are loaded
+// whenever the port is ready, so the request's valid reaches only the state.
 module sfu_mm_port
   import sfu_pkg::*;
 (
@@ -54,6 +56,7 @@ module sfu_mm_port
   } state_t;
 
   state_t state;
+  logic engaged;
   logic [INDEX_W-1:0] index;
   logic [REC_W-1:0] record;
   logic [4:0] return_line;
@@ -61,8 +64,9 @@ module sfu_mm_port
   // request intake
   logic accept;
 
-  assign busy = state != IDLE || rsp_valid || rel_valid;
-  assign req_ready = !busy && !hold;
+  // engaged equals state != IDLE || rsp_valid || rel_valid, kept as a register for the ready
+  assign busy = engaged;
+  assign req_ready = !engaged && !hold;
   assign accept = req_valid && req_ready;
 
   // one operation at a time, so one entry is enough
@@ -79,12 +83,12 @@ module sfu_mm_port
   assign acc_index = index;
   assign acc_data = state == EVICT_WRITE ? culled_record(frame_stamp) : record;
 
-  assign rsp_index = index;
   assign rsp_data = record;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      engaged <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_status <= MM_OK;
       rel_valid <= 1'b0;
@@ -96,6 +100,11 @@ module sfu_mm_port
       rel_valid <= 1'b0;
       if (rsp_ready) begin
         rsp_valid <= 1'b0;
+      end
+      if (accept) begin
+        engaged <= 1'b1;
+      end else if (rsp_valid && rsp_ready) begin
+        engaged <= 1'b0;
       end
 
       case (state)
@@ -190,16 +199,19 @@ module sfu_mm_port
   // index and record, later the response
   // A bad op and a full load answer with index and record zero.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (req_ready) begin
       index <= req_op[1] ? '0 : req_index;
+      rsp_index <= req_op[1] ? '0 : req_index;
       record <= req_op[1] ? '0 : req_data;
       if (req_op == MM_OP_LOAD) begin
         record[REC_W-1] <= 1'b1;
       end
     end else if (state == LOAD_INDEX && idx_grant) begin
       index <= idx_index;
+      rsp_index <= idx_index;
     end else if (state == LOAD_INDEX && idx_full) begin
       index <= '0;
+      rsp_index <= '0;
       record <= '0;
     end else if (state == EVICT_RETURN && return_line[4]) begin
       record <= rd_data;
@@ -207,6 +219,7 @@ module sfu_mm_port
   end
 
   assert property (@(posedge clk) disable iff (rst) $onehot0(return_line));
+  assert property (@(posedge clk) disable iff (rst) engaged == (state != IDLE || rsp_valid || rel_valid));
   assert property (@(posedge clk) disable iff (rst) rsp_valid && !rsp_ready |=> rsp_valid && $stable(rsp_status) && $stable(rsp_index) && $stable(rsp_data));
 
 endmodule
