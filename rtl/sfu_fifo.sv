@@ -25,7 +25,16 @@ module sfu_fifo #(
   logic grow;
   logic shrink;
 
-  assign head_data = entry[read_ptr];
+  // AND-OR read over exactly DEPTH entries
+  always_comb begin
+    head_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (read_ptr == PTR_W'(k)) begin
+        head_data = head_data | entry[k];
+      end
+    end
+  end
+
   assign grow = push && !pop;
   assign shrink = pop && !push;
 

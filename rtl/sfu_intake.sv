@@ -126,6 +126,7 @@ module sfu_intake
   logic buffer_empty;
   logic buffer_push;
   logic buffer_pop;
+  stored_window_t stored_window;
   stored_window_t head_window;
   logic window_present;
 
@@ -167,7 +168,16 @@ module sfu_intake
   end
 
   assign window_present = !buffer_empty || window_return;
-  assign head_window = buffer_empty ? return_window : slot[slot_read];
+  always_comb begin
+    stored_window = '0;
+    for (int k = 0; k < WINDOW_SLOTS; k++) begin
+      if (slot_read == SLOT_COUNT_W'(k)) begin
+        stored_window = stored_window | slot[k];
+      end
+    end
+  end
+
+  assign head_window = buffer_empty ? return_window : stored_window;
 
   // tile alignment and the misaligned event
   logic misaligned;
