@@ -2,10 +2,14 @@
 // The broadcast march command is registered here and drives the wrapper's input register.
 // Each compared read is checked when its word reaches the wrapper's read-data register,
 // three cycles later, and the collar keeps a sticky fail flag and the first failing address.
+// With RAW_READ the wrapper has no read-data register: the collar then compares the macro
+// output one cycle earlier into a registered flag per 32-bit group, and ORs the flags in the
+// cycle the registered word would have been checked, so the fail flag keeps its timing.
 module sfu_bist_collar #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 256,
-  parameter int ADDR_W = 8
+  parameter int ADDR_W = 8,
+  parameter bit RAW_READ = 1'b0
 ) (
   input  logic bist_clk,
   input  logic bist_active,
@@ -80,9 +84,27 @@ module sfu_bist_collar #(
   end
 
   // compare and record
+  localparam int GROUP_W = 32;
+  localparam int GROUPS = (WIDTH + GROUP_W - 1) / GROUP_W;
+
   logic mismatch;
 
-  assign mismatch = check_valid[COMPARE_DELAY-1] && read_data != pattern(check_bit[COMPARE_DELAY-1], check_bg[COMPARE_DELAY-1]);
+  if (RAW_READ) begin : g_split_compare
+    logic [WIDTH-1:0] difference;
+    logic [GROUPS-1:0] group_mismatch;
+
+    assign difference = read_data ^ pattern(check_bit[COMPARE_DELAY-2], check_bg[COMPARE_DELAY-2]);
+
+    always_ff @(posedge bist_clk) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_mismatch[g] <= |(difference[g * GROUP_W +: GROUP_W]);
+      end
+    end
+
+    assign mismatch = check_valid[COMPARE_DELAY-1] && |group_mismatch;
+  end else begin : g_compare
+    assign mismatch = check_valid[COMPARE_DELAY-1] && read_data != pattern(check_bit[COMPARE_DELAY-1], check_bg[COMPARE_DELAY-1]);
+  end
 
   always_ff @(posedge bist_clk) begin
     if (bist_start) begin

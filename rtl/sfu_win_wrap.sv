@@ -1,6 +1,7 @@
-// Window buffer macro with its input and read-data registers and BIST collar.
-// A request in cycle g is registered at its end and reaches the macro in g+1, and read
-// data is registered at the end of g+2. rd_data holds it from g+3 until the next read.
+// Window buffer macro with its input register and BIST collar.
+// A request in cycle g is registered at its end and reaches the macro in g+1, and the
+// macro drives rd_data in g+2. The window buffer registers the read data after it has
+// selected the pair, and the collar compares the macro output directly.
 module sfu_win_wrap (
   input  logic clk,
 
@@ -35,9 +36,10 @@ module sfu_win_wrap (
   logic [WIDTH-1:0] collar_data;
 
   sfu_bist_collar #(
-    .WIDTH  (WIDTH),
-    .DEPTH  (DEPTH),
-    .ADDR_W (6)
+    .WIDTH    (WIDTH),
+    .DEPTH    (DEPTH),
+    .ADDR_W   (6),
+    .RAW_READ (1'b1)
   ) u_collar (
     .bist_clk       (bist_clk),
     .bist_active    (bist_active),
@@ -82,25 +84,13 @@ module sfu_win_wrap (
   end
 
   // macro
-  logic [WIDTH-1:0] macro_rd;
-
   fakeram7_64x256 u_ram (
     .clk     (clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
     .wd_in   (macro_data),
-    .rd_out  (macro_rd)
+    .rd_out  (rd_data)
   );
-
-  // read-data register beside the macro, shared with the collar
-  logic read_pending;
-
-  always_ff @(posedge clk) begin
-    read_pending <= macro_ce && !macro_we;
-    if (read_pending) begin
-      rd_data <= macro_rd;
-    end
-  end
 
 endmodule

@@ -174,8 +174,8 @@ module sfu_winbuf
   // read pipeline, data valid three cycles after the request
   logic [READ_LATENCY-1:0] read_valid_pipe;
   logic [READ_LATENCY-1:0] read_last_pipe;
-  logic [READ_LATENCY-1:0] read_side_pipe;
-  logic [READ_LATENCY-1:0] read_pair_pipe;
+  logic read_side_d1;
+  logic read_pair_d1;
   logic write_d1;
 
   always_ff @(posedge clk) begin
@@ -190,8 +190,8 @@ module sfu_winbuf
 
   always_ff @(posedge clk) begin
     read_last_pipe <= {read_last_pipe[READ_LATENCY-2:0], read_ends};
-    read_side_pipe <= {read_side_pipe[READ_LATENCY-2:0], read_side};
-    read_pair_pipe <= {read_pair_pipe[READ_LATENCY-2:0], read_pos[0]};
+    read_side_d1 <= read_side;
+    read_pair_d1 <= read_pos[0];
   end
 
   assign busy = (|read_valid_pipe) || write_d1;
@@ -277,11 +277,34 @@ module sfu_winbuf
     );
   end
 
-  // read data of the pair read three cycles ago
-  logic [2:0] read_macro;
+  // read data register after the pair select
+  // The macros drive the pair read two cycles ago, and only the selected 512 bits are
+  // registered. Each group of 64 bits has its own copy of the select, so that no select
+  // register drives more than 64 multiplexers.
+  localparam int GROUP_W = 64;
+  localparam int GROUPS = WIN_W / GROUP_W;
 
-  assign read_macro = {read_side_pipe[READ_LATENCY-1], read_pair_pipe[READ_LATENCY-1], 1'b0};
-  assign rd_data = {macro_rd_data[read_macro | 3'd1], macro_rd_data[read_macro]};
+  logic [GROUPS-1:0] select_side;
+  logic [GROUPS-1:0] select_pair;
+  logic [WIN_W-1:0] read_data;
+
+  always_ff @(posedge clk) begin
+    select_side <= {GROUPS{read_side_d1}};
+    select_pair <= {GROUPS{read_pair_d1}};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read_group
+    localparam int HALF = (g * GROUP_W) / HALF_W;
+    localparam int OFFSET = (g * GROUP_W) % HALF_W;
+
+    always_ff @(posedge clk) begin
+      if (read_valid_pipe[READ_LATENCY-2]) begin
+        read_data[g * GROUP_W +: GROUP_W] <= macro_rd_data[{select_side[g], select_pair[g], 1'(HALF)}][OFFSET +: GROUP_W];
+      end
+    end
+  end
+
+  assign rd_data = read_data;
   assign rd_last = read_last_pipe[READ_LATENCY-1];
 
   // invariants

@@ -1,5 +1,5 @@
-// Window macro stand-in for unit benches: input register, array, read-data register.
-// Read data is garbage except in the cycle after a read, to catch late sampling.
+// Window macro stand-in for unit benches: input register and array.
+// Read data is garbage except in the cycle the macro drives a read, to catch late sampling.
 // The BIST outputs show bits 8:0 of word 0, so the bench can check their order.
 // The array is named as in the macro model, u_ram.mem.
 module sfu_win_wrap (
@@ -27,7 +27,6 @@ module sfu_win_wrap (
   logic [5:0] in_addr;
   logic [255:0] in_wdata;
   logic [255:0] macro_out;
-  logic macro_read;
 
   always_ff @(posedge clk) begin
     in_valid <= acc_valid;
@@ -37,7 +36,6 @@ module sfu_win_wrap (
   end
 
   always_ff @(posedge clk) begin
-    macro_read <= in_valid && !in_write;
     if (in_valid && in_write) begin
       u_ram.mem[in_addr] <= in_wdata;
       macro_out <= {8{32'hdead_beef}};
@@ -48,9 +46,7 @@ module sfu_win_wrap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    rd_data <= macro_read ? macro_out : {8{32'h5a5a_a5a5}};
-  end
+  assign rd_data = macro_out;
 
   assign bist_fail = u_ram.mem[0][8];
   assign bist_fail_addr = u_ram.mem[0][7:0];
