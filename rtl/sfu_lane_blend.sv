@@ -143,13 +143,18 @@ module sfu_lane_blend
     end
   end
 
-  assign feed.valid = in_valid || |follow;
-  assign feed.axis = in_valid ? 2'd0 : follow[1] ? 2'd1 : 2'd2;
-  assign feed.tag = in_valid ? write_tag : follow_tag;
-  assign feed_conf = in_valid ? in_conf : front_conf;
-  assign feed_weight = in_valid ? in_weight : front_weight;
-  assign feed_normal = in_valid ? in_normal[0] : front_normal[1];
-  assign feed_measured = in_valid ? in_measured[0] : front_measured[1];
+  // Picks are four cycles apart, so the feed selects on its own registers and the pick's
+  // valid reaches only the valid bit.
+  logic following;
+
+  assign following = |follow;
+  assign feed.valid = in_valid || following;
+  assign feed.axis = follow[1] ? 2'd1 : follow[2] ? 2'd2 : 2'd0;
+  assign feed.tag = following ? follow_tag : write_tag;
+  assign feed_conf = following ? front_conf : in_conf;
+  assign feed_weight = following ? front_weight : in_weight;
+  assign feed_normal = following ? front_normal[1] : in_normal[0];
+  assign feed_measured = following ? front_measured[1] : in_measured[0];
 
   // c*n and w*m
   step_t product_step;
