@@ -1,7 +1,8 @@
 // Match test of a lane's candidate records and choice of the best one.
 // Records arrive one per cycle, the candidates of a pixel in order and pixels
 // in order. Each takes three stages: the six partial products of the normal
-// dot product, their sum, then the gate compare and the running best. After
+// dot product, their sums by weight with the gate taken off the upper sum, then
+// the sign of the whole against the gate and the running best. After
 // the last candidate of a pixel the pick is registered, and the best record
 // is held for the blend during the pick cycle.
 module sfu_lane_test
@@ -37,7 +38,6 @@ module sfu_lane_test
 );
 
   localparam int PART_W = RNORM_W + 8;
-  localparam int DOT_W = 28;
 
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
@@ -97,19 +97,36 @@ module sfu_lane_test
     end
   end
 
-  // stage 2: dot product
+  // local copy of the gate
+  // The configuration changes only while the lanes are empty, so a copy one cycle late is
+  // always settled when a record arrives.
+  logic signed [MNORM_W-1:0] gate;
+
+  always_ff @(posedge clk) begin
+    gate <= normal_gate;
+  end
+
+  // stage 2: sums of the low and high partial products, less the gate
+  // dot - gate * 256 = (high_sum - gate) * 256 + low_sum, so the high sum takes the gate.
+  localparam int LOW_W = PART_W + 2;
+  localparam int HIGH_W = PART_W + 3;
+
   logic compare_valid;
   logic compare_live;
   tag_t compare_tag;
   fields_t compare_fields;
   pixel_fields_t compare_pixel;
-  logic signed [DOT_W-1:0] compare_dot;
-  logic signed [DOT_W-1:0] dot;
+  logic signed [LOW_W-1:0] compare_low;
+  logic signed [HIGH_W-1:0] compare_high;
+  logic signed [LOW_W-1:0] low_sum;
+  logic signed [HIGH_W-1:0] high_sum;
 
   always_comb begin
-    dot = '0;
+    low_sum = '0;
+    high_sum = -HIGH_W'(gate);
     for (int i = 0; i < 3; i++) begin
-      dot = dot + (DOT_W'($signed(sum_high[i])) <<< 8) + DOT_W'($signed(sum_low[i]));
+      low_sum = low_sum + LOW_W'($signed(sum_low[i]));
+      high_sum = high_sum + HIGH_W'($signed(sum_high[i]));
     end
   end
 
@@ -126,19 +143,21 @@ module sfu_lane_test
     compare_tag <= sum_tag;
     compare_fields <= sum_fields;
     compare_pixel <= sum_pixel;
-    compare_dot <= dot;
+    compare_low <= low_sum;
+    compare_high <= high_sum;
   end
 
   // stage 3: gate and running best
-  logic signed [DOT_W-1:0] gate_scaled;
+  // The low eight bits of the low sum meet zeros only, so they carry nothing into the sign.
+  logic signed [HIGH_W:0] margin;
   logic pass;
   logic best_valid;
   logic [1:0] best_cand;
   logic take;
   logic matched;
 
-  assign gate_scaled = DOT_W'(normal_gate) <<< 8;
-  assign pass = compare_live && compare_dot >= gate_scaled;
+  assign margin = (HIGH_W + 1)'(compare_high) + (HIGH_W + 1)'(compare_low >>> 8);
+  assign pass = compare_live && !margin[HIGH_W];
 
   // strictly greater, so a tie keeps the lower candidate
   assign take = pass && (compare_tag.first || !best_valid || compare_fields.conf > best_conf);
