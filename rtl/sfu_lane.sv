@@ -438,8 +438,9 @@ module sfu_lane
   );
 
   // write-back of fused slots
-  // A record whose write port is free goes out in the cycle of its last field,
-  // which comes from the blend and not yet from the slot.
+  // A record whose write port is free goes out in the cycle of its last fields,
+  // the normal's and the position's z, which come from the blend and not yet from
+  // the slot.
   logic write_empty;
   logic [SLOT_W+1:0] write_head;
   logic write_pop;
@@ -452,8 +453,11 @@ module sfu_lane
   logic [SLOT_W-1:0] write_slot;
   record_t write_record;
 
-  assign write_pop = (!wr_valid || wr_grant) && !write_empty;
-  assign write_direct = fused_valid && (!wr_valid || wr_grant) && write_empty;
+  // The port loads only while it is empty, so the bank grant never reaches the wide
+  // load; a lane writes at most once every four cycles, so the gap after a grant costs
+  // nothing.
+  assign write_pop = !wr_valid && !write_empty;
+  assign write_direct = fused_valid && !wr_valid && write_empty;
   assign write_load = write_pop || write_direct;
 
   sfu_lane_queue #(.WIDTH(SLOT_W + 2), .DEPTH(SLOTS)) u_write (
@@ -478,12 +482,13 @@ module sfu_lane
     write_record.radius = slot_radius[write_source_slot];
     if (write_direct) begin
       write_record.nz = fused_normal;
+      write_record.pz = fused_position;
     end else begin
       write_record.nz = slot_normal[write_source_slot][2][RNORM_W-1:0];
+      write_record.pz = slot_position[write_source_slot][2];
     end
     write_record.ny = slot_normal[write_source_slot][1][RNORM_W-1:0];
     write_record.nx = slot_normal[write_source_slot][0][RNORM_W-1:0];
-    write_record.pz = slot_position[write_source_slot][2];
     write_record.py = slot_position[write_source_slot][1];
     write_record.px = slot_position[write_source_slot][0];
   end
@@ -632,6 +637,10 @@ module sfu_lane
   assert property (@(posedge lane_clk) disable iff (rst)
                    fused_valid |-> occupied[fused_slot])
     else $error("lane %0d: fused record for a free slot", LANE_ID);
+  assert property (@(posedge lane_clk) disable iff (rst)
+                   fused_valid |-> fused_position_valid && fused_position_axis == 2'd2
+                                   && fused_position_slot == fused_slot)
+    else $error("lane %0d: last position component not beside the last normal component", LANE_ID);
   assert property (@(posedge lane_clk) disable iff (rst)
                    wr_valid && !wr_grant |=> wr_valid && $stable(wr_index) && $stable(wr_data))
     else $error("lane %0d: write request dropped", LANE_ID);

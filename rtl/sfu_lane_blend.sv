@@ -6,8 +6,10 @@
 // ends twelve cycles after the pick. The position and radius use
 // z = 2^18 - w*q from the divider: with the old value p and the measured value
 // pm, p + round(w*(pm - p)*q / 2^18) equals pm + round((p - pm)*z / 2^18)
-// exactly, so the measured value is read from the slot just before it is
-// overwritten. The old record waits in a ring of three contexts.
+// exactly, so the measured value is read from the slot before it is
+// overwritten. The old record waits in a ring of three contexts. The last
+// position component is written in the cycle of the last normal component,
+// so the lane takes both from here for a write that leaves at once.
 module sfu_lane_blend
   import sfu_pkg::*;
 (
@@ -389,70 +391,102 @@ module sfu_lane_blend
 
   assign out_valid = product_out_step.valid && product_out_step.axis == 2'd2;
 
-  // position: z of the picked candidate, p - pm and pm, one cycle ahead of the scaling
-  step_t delta_step;
-  logic [2:0] delta_select;
-  logic [SLOT_W-1:0] delta_slot;
-  logic [1:0] delta_cand;
-  logic [2:0][POS_W-1:0] delta_old;
-  logic [RRAD_W-1:0] delta_radius_old;
-  logic [POS_W-1:0] measured;
-  logic [18:0] blend_complement;
-  logic [DELTA_W-1:0] delta;
-  logic [POS_W-1:0] delta_measured;
-  logic [RRAD_W:0] delta_radius;
-  logic [RRAD_W-1:0] delta_radius_measured;
+  // position and radius: read, p - pm, partial products of (p - pm)*z, their sum, and
+  // pm plus the rounded sum into the slot, in the same cycles as the scaling's
+  // The old and measured values are read two cycles ahead of p - pm, so that neither
+  // the slot read nor the multiply shares a cycle with an add. z of the picked candidate
+  // is taken with p - pm, the cycle its divider result arrives for the last candidate.
+  // The slot holds the measured value until the fused one is written, two cycles later
+  // than it is read here.
+  step_t read_step;
+  logic [2:0] read_select;
+  logic [SLOT_W-1:0] read_slot;
+  logic [1:0] read_cand;
+  logic [2:0][POS_W-1:0] read_old;
+  logic [RRAD_W-1:0] read_radius_old;
+  logic [POS_W-1:0] read_measured;
+  logic [1:0] old_cand;
+  logic [POS_W-1:0] old_position;
+  logic [RRAD_W-1:0] old_radius;
+  logic [POS_W-1:0] old_measured;
+  logic [RRAD_W-1:0] old_radius_measured;
 
-  assign delta_select = ring_select(vector_step[DELAY-1].tag);
+  assign read_select = ring_select(vector_step[DELAY-2].tag);
 
   always_comb begin
-    delta_slot = '0;
-    delta_cand = '0;
-    delta_old = '0;
-    delta_radius_old = '0;
+    read_slot = '0;
+    read_cand = '0;
+    read_old = '0;
+    read_radius_old = '0;
     for (int k = 0; k < 3; k++) begin
-      if (delta_select[k]) begin
-        delta_slot = delta_slot | context_slot[k];
-        delta_cand = delta_cand | context_cand[k];
-        delta_old = delta_old | context_position[k];
-        delta_radius_old = delta_radius_old | context_radius[k];
+      if (read_select[k]) begin
+        read_slot = read_slot | context_slot[k];
+        read_cand = read_cand | context_cand[k];
+        read_old = read_old | context_position[k];
+        read_radius_old = read_radius_old | context_radius[k];
       end
     end
   end
 
   // measured value of this axis
   always_comb begin
-    case (vector_step[DELAY-1].axis)
-      2'd1: measured = slot_position[delta_slot][1];
-      2'd2: measured = slot_position[delta_slot][2];
-      default: measured = slot_position[delta_slot][0];
+    case (vector_step[DELAY-2].axis)
+      2'd1: read_measured = slot_position[read_slot][1];
+      2'd2: read_measured = slot_position[read_slot][2];
+      default: read_measured = slot_position[read_slot][0];
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      delta_step.valid <= 1'b0;
+      read_step.valid <= 1'b0;
     end else begin
-      delta_step.valid <= vector_step[DELAY-1].valid;
+      read_step.valid <= vector_step[DELAY-2].valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    delta_step.axis <= vector_step[DELAY-1].axis;
-    delta_step.tag <= vector_step[DELAY-1].tag;
-    delta_measured <= measured;
-    case (vector_step[DELAY-1].axis)
-      2'd1: delta <= DELTA_W'($signed(delta_old[1])) - DELTA_W'($signed(measured));
-      2'd2: delta <= DELTA_W'($signed(delta_old[2])) - DELTA_W'($signed(measured));
-      default: delta <= DELTA_W'($signed(delta_old[0])) - DELTA_W'($signed(measured));
+    read_step.axis <= vector_step[DELAY-2].axis;
+    read_step.tag <= vector_step[DELAY-2].tag;
+    old_cand <= read_cand;
+    old_measured <= read_measured;
+    case (vector_step[DELAY-2].axis)
+      2'd1: old_position <= read_old[1];
+      2'd2: old_position <= read_old[2];
+      default: old_position <= read_old[0];
     endcase
-    delta_radius_measured <= slot_radius[delta_slot];
-    delta_radius <= {1'b0, delta_radius_old} - {1'b0, slot_radius[delta_slot]};
-    if (vector_step[DELAY-1].valid && vector_step[DELAY-1].axis == 2'd0) begin
-      if (fresh_valid && fresh_cand == delta_cand) begin
+    old_radius <= read_radius_old;
+    old_radius_measured <= slot_radius[read_slot];
+  end
+
+  // p - pm, and z at the first axis
+  step_t delta_step;
+  logic [18:0] blend_complement;
+  logic [DELTA_W-1:0] delta;
+  logic [POS_W-1:0] delta_measured;
+  logic [RRAD_W:0] delta_radius;
+  logic [RRAD_W-1:0] delta_radius_measured;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delta_step.valid <= 1'b0;
+    end else begin
+      delta_step.valid <= read_step.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delta_step.axis <= read_step.axis;
+    delta_step.tag <= read_step.tag;
+    delta_measured <= old_measured;
+    delta <= DELTA_W'($signed(old_position)) - DELTA_W'($signed(old_measured));
+    delta_radius_measured <= old_radius_measured;
+    delta_radius <= {1'b0, old_radius} - {1'b0, old_radius_measured};
+    if (read_step.valid && read_step.axis == 2'd0) begin
+      if (fresh_valid && fresh_cand == old_cand) begin
         blend_complement <= fresh_value;
       end else begin
-        blend_complement <= complement[delta_cand];
+        blend_complement <= complement[old_cand];
       end
     end
   end
@@ -491,42 +525,66 @@ module sfu_lane_blend
     end
   end
 
-  // round and sum
-  logic signed [SUM_W-1:0] position_sum;
-  logic signed [SUM_W-1:0] radius_sum;
-  logic [2:0] part_select;
-  logic [SLOT_W-1:0] part_slot;
+  // sum of the partial products with the rounding bit 2^17, bits 18 and up kept
+  step_t round_step;
+  logic [POS_W-1:0] round_measured;
+  logic [RRAD_W-1:0] round_radius_measured;
+  logic signed [SUM_W-1:0] position_product;
+  logic signed [SUM_W-1:0] radius_product;
+  logic [POS_W-1:0] position_rounded;
+  logic [RRAD_W-1:0] radius_rounded;
 
-  assign part_select = ring_select(part_step.tag);
+  assign position_product = (SUM_W'($signed(delta_high_high)) <<< 23)
+                            + (SUM_W'($signed(delta_high_low)) <<< 13)
+                            + (SUM_W'(delta_low_high) << 10)
+                            + SUM_W'(delta_low_low)
+                            + SUM_W'(1 << 17);
+  assign radius_product = (SUM_W'($signed(radius_high)) <<< 10)
+                          + SUM_W'($signed(radius_low))
+                          + SUM_W'(1 << 17);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_step.valid <= 1'b0;
+    end else begin
+      round_step.valid <= part_step.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_step.axis <= part_step.axis;
+    round_step.tag <= part_step.tag;
+    round_measured <= part_measured;
+    position_rounded <= POS_W'(position_product >>> 18);
+    if (part_step.axis == 2'd0) begin
+      round_radius_measured <= radius_measured;
+      radius_rounded <= RRAD_W'(radius_product >>> 18);
+    end
+  end
+
+  // pm plus the rounded sum, into the slot
+  logic [2:0] round_select;
+  logic [SLOT_W-1:0] round_slot;
+
+  assign round_select = ring_select(round_step.tag);
 
   always_comb begin
-    part_slot = '0;
+    round_slot = '0;
     for (int k = 0; k < 3; k++) begin
-      if (part_select[k]) begin
-        part_slot = part_slot | context_slot[k];
+      if (round_select[k]) begin
+        round_slot = round_slot | context_slot[k];
       end
     end
   end
 
-  assign position_sum = (SUM_W'($signed(part_measured)) <<< 18)
-                        + (SUM_W'($signed(delta_high_high)) <<< 23)
-                        + (SUM_W'($signed(delta_high_low)) <<< 13)
-                        + (SUM_W'(delta_low_high) << 10)
-                        + SUM_W'(delta_low_low)
-                        + SUM_W'(1 << 17);
-  assign radius_sum = (SUM_W'(radius_measured) << 18)
-                      + (SUM_W'($signed(radius_high)) <<< 10)
-                      + SUM_W'($signed(radius_low))
-                      + SUM_W'(1 << 17);
+  assign position_valid = round_step.valid;
+  assign position_slot = round_slot;
+  assign position_axis = round_step.axis;
+  assign position_value = round_measured + position_rounded;
 
-  assign position_valid = part_step.valid;
-  assign position_slot = part_slot;
-  assign position_axis = part_step.axis;
-  assign position_value = POS_W'(position_sum >>> 18);
-
-  assign radius_valid = part_step.valid && part_step.axis == 2'd0;
-  assign radius_slot = part_slot;
-  assign radius_value = RRAD_W'(radius_sum >>> 18);
+  assign radius_valid = round_step.valid && round_step.axis == 2'd0;
+  assign radius_slot = round_slot;
+  assign radius_value = round_radius_measured + radius_rounded;
 
   logic [DELAY:0] vector_valid;
 
@@ -538,7 +596,7 @@ module sfu_lane_blend
 
   assign busy = feed.valid || product_step.valid || |vector_valid || square_valid
                 || length_ready || scaled_step.valid || product_out_step.valid
-                || delta_step.valid || part_step.valid;
+                || read_step.valid || delta_step.valid || part_step.valid || round_step.valid;
 
   // invariants
   logic [3:1] recent;
