@@ -53,9 +53,13 @@ module sfu_depth_gate
 
   logic advance;
 
-  // stage 1: input register, no logic because the window arrives from the macros
+  // stage 1: input register, and the bounds of the measured depth plus or minus the gate
+  // The bounds cost one add on the measurement, so stage 2 only compares. depth_gate is
+  // used unregistered, because a configuration beat changes it only with the engine drained.
   logic s1_valid;
   meas_t s1_meas;
+  logic [DEPTH_W:0] s1_low;
+  logic [DEPTH_W:0] s1_high;
   logic [31:0] s1_seq;
   logic [SUBPIXELS-1:0][DEPTH_W-1:0] s1_depth;
   logic [SUBPIXELS-1:0] s1_sub_valid;
@@ -65,6 +69,8 @@ module sfu_depth_gate
     if (advance && in_valid) begin
       s1_meas <= in_meas;
       s1_seq <= in_seq;
+      s1_low <= {1'b0, in_meas.depth} - {1'b0, depth_gate};
+      s1_high <= {1'b0, in_meas.depth} + {1'b0, depth_gate};
       for (int k = 0; k < SUBPIXELS; k++) begin
         s1_depth[k] <= in_window[32 * k + 16 +: DEPTH_W];
         s1_sub_valid[k] <= in_window[32 * k + 12];
@@ -86,8 +92,7 @@ module sfu_depth_gate
   logic [SUBPIXELS-1:0] eligible;
   logic [PAIRS-1:0] same;
 
-  // depth_gate is used unregistered, because a configuration beat changes it only with
-  // the engine drained
+  // A low bound below zero shows as its borrow bit, and every depth is above it.
   always_comb begin
     for (int k = 0; k < SUBPIXELS; k++) begin
       logic [DEPTH_W:0] above;
@@ -96,8 +101,8 @@ module sfu_depth_gate
       below = s1_meas.depth - s1_depth[k];
       key[k] = above[DEPTH_W] ? below : above[DEPTH_W-1:0];
       eligible[k] = s1_sub_valid[k] &&
-                    {1'b0, s1_depth[k]} + {1'b0, depth_gate} >= {1'b0, s1_meas.depth} &&
-                    {1'b0, s1_meas.depth} + {1'b0, depth_gate} >= {1'b0, s1_depth[k]};
+                    (s1_low[DEPTH_W] || s1_depth[k] >= s1_low[DEPTH_W-1:0]) &&
+                    {1'b0, s1_depth[k]} <= s1_high;
     end
     for (int j = 0; j < SUBPIXELS; j++) begin
       for (int k = j + 1; k < SUBPIXELS; k++) begin
