@@ -162,7 +162,10 @@ in two macro pairs, each pair 512 bits wide and 64 deep. Window *n* of a tile
 (from 0) goes to pair ``n[0]`` at address ``n[6:1]`` of the side being
 written. The side switches at the end of every tile. A side can be written
 again only when every window in it has been read, so the window stream can
-lead by one full tile and part of the next.
+lead by one full tile and part of the next. A read reaches the macros one
+cycle after the request, the macros drive the data in the cycle after that,
+and the selected pair is registered at its end, so the window is ready three
+cycles after the request. Only the selected 512 bits are registered.
 
 A write and a read can meet on one pair only when both are on the same side.
 The read wins and the window waits in a two-entry buffer at the port, whose
@@ -358,7 +361,7 @@ best match, confidence written to the slot               10
 c * n + w * m, x, y and z on consecutive cycles          10 to 13
 squared length Q                                         12 to 15
 table index and reciprocal square root                   16 to 17
-p - pm, position and radius written to the slot          17 to 21
+p - pm, position and radius written to the slot          16 to 22
 v * R, rounded, shifted and clamped, written             18 to 22
 write port loaded                                        22
 write crossbar and bank input register                   23
@@ -498,8 +501,9 @@ Resets
 synchronizer on the core clock. The core uses the synchronized reset as a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. In
 ``test_mode`` the synchronizer is bypassed. The synchronized reset, delayed
-by one register, is the engine reset. An exit from BIST produces the same
-engine reset for one cycle.
+by one register, is the engine reset. Every unit has its own copy of that
+register, so the reset reaches each unit from a nearby flop. An exit from
+BIST produces the same engine reset for one cycle.
 
 The engine reset returns every unit of the engine to its idle state: the
 skid buffers, FIFOs and window pointers are emptied (buffered windows are
@@ -554,7 +558,9 @@ Memory BIST
 
 The TAP's BIST select is synchronized into ``clk``. The controller then raises
 its hold, which lowers ``meas_tready``, ``win_tready`` and ``mm_req_ready``
-and stops the sweeper. It waits until the engine is quiet (every pipeline
+one cycle later and stops the sweeper. The ports' hold is a register, so a
+transfer can still be taken in the first cycle of the hold. It is then
+completed like any other before the engine counts as quiet. It waits until the engine is quiet (every pipeline
 empty, the in-flight set empty and the event FIFO drained), then takes all 25
 macros and runs March C- with two data backgrounds on all of them at once:
 
@@ -571,7 +577,9 @@ entry and the compare pipeline, well inside the 20,000 cycles allowed.
 
 Each collar compares read data with the expected pattern two cycles after
 the read, keeps a sticky fail flag, and keeps the address of the first
-failing read. The results stay until the next BIST start or core reset.
+failing read. The window buffer's macros have no read-data register, so
+their collars compare the macro output a cycle earlier into one flag per
+32-bit group and combine the flags at the same point. The results stay until the next BIST start or core reset.
 
 March C- detects stuck-at faults, transition faults in both directions,
 coupling faults between any two cells, and address decoder faults. Bridges
