@@ -158,10 +158,12 @@ module sfu_lane_blend
   assign feed_normal = following ? front_normal[1] : in_normal[0];
   assign feed_measured = following ? front_measured[1] : in_measured[0];
 
-  // c*n and w*m
+  // c*n and w*m, each as two partial products summed with v
   step_t product_step;
-  logic [18:0] conf_normal;
-  logic [17:0] weight_normal;
+  logic [15:0] conf_normal_low;
+  logic [14:0] conf_normal_high;
+  logic [14:0] weight_normal_low;
+  logic [14:0] weight_normal_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,8 +176,10 @@ module sfu_lane_blend
   always_ff @(posedge clk) begin
     product_step.axis <= feed.axis;
     product_step.tag <= feed.tag;
-    conf_normal <= $signed({1'b0, feed_conf}) * $signed(feed_normal);
-    weight_normal <= $signed({1'b0, feed_weight}) * $signed(feed_measured);
+    conf_normal_low <= $signed({1'b0, feed_conf[4:0]}) * $signed(feed_normal);
+    conf_normal_high <= $signed({1'b0, feed_conf[CONF_W-1:5]}) * $signed(feed_normal);
+    weight_normal_low <= $signed({1'b0, feed_weight[3:0]}) * $signed(feed_measured);
+    weight_normal_high <= $signed({1'b0, feed_weight[7:4]}) * $signed(feed_measured);
   end
 
   // v, and its delay line to the scaling
@@ -198,7 +202,8 @@ module sfu_lane_blend
   always_ff @(posedge clk) begin
     vector_step[0].axis <= product_step.axis;
     vector_step[0].tag <= product_step.tag;
-    vector[0] <= VECTOR_W'($signed(conf_normal)) + VECTOR_W'($signed(weight_normal));
+    vector[0] <= (VECTOR_W'($signed(conf_normal_high)) <<< 5) + VECTOR_W'($signed(conf_normal_low))
+                 + (VECTOR_W'($signed(weight_normal_high)) <<< 4) + VECTOR_W'($signed(weight_normal_low));
     for (int k = 1; k <= DELAY; k++) begin
       vector_step[k].axis <= vector_step[k-1].axis;
       vector_step[k].tag <= vector_step[k-1].tag;
