@@ -327,6 +327,28 @@ module sfu
 
   logic inflight_empty;
 
+  // map-manager check, registered on its way to the in-flight set
+  // The evict's index then starts from a register beside the set instead of the port. The
+  // port keeps asking until it is granted, and the copy drops out in the cycle after a
+  // grant, so one check is granted once and the evict only takes a cycle longer.
+  logic mm_check_asked;
+  logic [INDEX_W-1:0] mm_check_asked_index;
+  logic mm_check_held;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_mm) begin
+      mm_check_held <= 1'b0;
+    end else begin
+      mm_check_held <= mm_check_valid && !mm_check_grant;
+    end
+    mm_check_asked_index <= mm_check_index;
+  end
+
+  assign mm_check_asked = mm_check_held;
+
+  assert property (@(posedge core_clk) disable iff (rst_mm) mm_check_held |-> mm_check_valid && $stable(mm_check_index))
+    else $error("map-manager check withdrawn before its grant");
+
   sfu_dispatch u_dispatch (
     .clk            (core_clk),
     .rst            (rst_dispatch),
@@ -349,8 +371,8 @@ module sfu
     .sw_check_grant (sw_check_grant),
     .sw_rel_valid   (sw_rel_valid),
     .sw_rel_entry   (sw_rel_entry),
-    .mm_check_valid (mm_check_valid),
-    .mm_check_index (mm_check_index),
+    .mm_check_valid (mm_check_asked),
+    .mm_check_index (mm_check_asked_index),
     .mm_check_entry (mm_check_entry),
     .mm_check_grant (mm_check_grant),
     .mm_ins_valid   (mm_ins_valid),
