@@ -1,7 +1,9 @@
 // Event port: append, cull and error events in one FIFO of eight.
-// Seven entries sit behind an output register, so that the port is driven
-// straight from flops. One event enters per cycle, the allocator first, then
-// the sweeper, then the intake.
+// Six entries queue behind a two-entry output buffer, and the port reads the
+// older buffer entry. evt_ready only moves the buffer's read side (its head
+// and valid bits), and the buffer refills from free entries known at the start
+// of the cycle, so the port input drives three registers. One event enters per
+// cycle, the allocator first, then the sweeper, then the intake.
 module sfu_event_port
   import sfu_pkg::*;
 (
@@ -24,7 +26,7 @@ module sfu_event_port
   output logic busy
 );
 
-  localparam int QUEUE_DEPTH = 7;
+  localparam int QUEUE_DEPTH = 6;
 
   logic open;
   logic accept;
@@ -34,11 +36,9 @@ module sfu_event_port
   event_t queue_head;
   logic queue_empty;
   logic queue_full;
-  logic out_valid;
-  logic load_out;
 
   // one event a cycle
-  assign open = !(out_valid && queue_full) && !rst;
+  assign open = !queue_full && !rst;
   assign alloc_ready = open;
   assign sweep_ready = open && !alloc_valid;
   assign intake_ready = open && !alloc_valid && !sweep_valid;
@@ -54,23 +54,45 @@ module sfu_event_port
     end
   end
 
-  // an event goes straight to the output register when nothing waits before it
-  assign evt_valid = out_valid && !rst;
-  assign load_out = !out_valid || evt_ready;
-  assign queue_pop = load_out && !queue_empty;
-  assign queue_push = accept && !(load_out && queue_empty);
+  // output buffer
+  logic [1:0] slot_valid;
+  logic [1:0][EVT_W-1:0] slot_data;
+  logic head;
+  logic tail;
+  logic free;
+  logic fill;
+  logic taken;
+
+  assign evt_valid = |slot_valid && !rst;
+  assign evt_data = slot_data[head];
+  assign taken = evt_ready && evt_valid;
+
+  // a lone entry always sits at the head
+  assign tail = slot_valid[head] ? !head : head;
+  assign free = !(&slot_valid);
+
+  // an event goes straight to the buffer when nothing waits before it
+  assign fill = free && (!queue_empty || accept);
+  assign queue_pop = free && !queue_empty;
+  assign queue_push = accept && !(free && queue_empty);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-    end else if (load_out) begin
-      out_valid <= !queue_empty || accept;
+      slot_valid <= '0;
+      head <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        slot_valid[k] <= (slot_valid[k] && !(taken && head == 1'(k))) || (fill && tail == 1'(k));
+      end
+      if (taken) begin
+        head <= !head;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_out) begin
-      evt_data <= queue_empty ? accept_data : queue_head;
+    if (fill) begin
+      slot_data[tail] <= queue_empty ? accept_data : queue_head;
     end
   end
 
@@ -88,6 +110,12 @@ module sfu_event_port
     .full      (queue_full)
   );
 
-  assign busy = out_valid;
+  assign busy = |slot_valid || !queue_empty;
+
+  // invariants
+  assert property (@(posedge clk) disable iff (rst) slot_valid != 2'b10 || head)
+    else $error("lone output entry away from the head");
+  assert property (@(posedge clk) disable iff (rst) slot_valid != 2'b01 || !head)
+    else $error("lone output entry away from the head");
 
 endmodule
