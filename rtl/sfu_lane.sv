@@ -251,6 +251,15 @@ module sfu_lane
   end
 
   // a pixel without candidates takes one empty request so that it is picked in order
+  typedef struct packed {
+    logic null_entry;
+    logic [SLOT_W-1:0] slot;
+    logic [1:0] cand;
+    logic first;
+    logic last;
+    logic [INDEX_W-1:0] index;
+  } request_t;
+
   logic request_pending;
   logic request_null;
   logic [SLOT_W-1:0] request_slot;
@@ -259,6 +268,9 @@ module sfu_lane
   logic request_last;
   logic request_open;
   logic request_done;
+  logic request_ready;
+  request_t issued;
+  request_t request;
   logic [1:0] last_gap;
 
   // The blend takes one pick every four cycles, so the last read of a pixel
@@ -266,7 +278,7 @@ module sfu_lane
   // only bites when contention has bunched the pixels up.
   assign request_open = !request_last || last_gap == '0;
   assign request_done = request_pending && request_open && (request_null || rd_grant);
-  assign issue = (!request_pending || request_done) && current_valid;
+  assign issue = request_ready && current_valid;
   assign rd_valid = request_pending && !request_null && request_open;
 
   always_ff @(posedge lane_clk) begin
@@ -279,26 +291,35 @@ module sfu_lane
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (rst) begin
-      request_pending <= 1'b0;
-    end else if (issue) begin
-      request_pending <= 1'b1;
-    end else if (request_done) begin
-      request_pending <= 1'b0;
-    end
-  end
+  // request register with a spare entry
+  // The spare lets the next candidate leave the current pixel without waiting
+  // for this cycle's grant, so the grant only reaches the request register.
+  assign issued = '{null_entry: current_remaining == '0,
+                    slot: current_slot,
+                    cand: next_cand,
+                    first: current_first,
+                    last: next_last,
+                    index: current_index[next_cand]};
 
-  always_ff @(posedge lane_clk) begin
-    if (issue) begin
-      request_null <= current_remaining == '0;
-      request_slot <= current_slot;
-      request_cand <= next_cand;
-      request_first <= current_first;
-      request_last <= next_last;
-      rd_index <= current_index[next_cand];
-    end
-  end
+  sfu_skid #(
+    .WIDTH ($bits(request_t))
+  ) u_request (
+    .clk       (lane_clk),
+    .rst       (rst),
+    .in_valid  (current_valid),
+    .in_ready  (request_ready),
+    .in_data   (issued),
+    .out_valid (request_pending),
+    .out_ready (request_open && (request_null || rd_grant)),
+    .out_data  (request)
+  );
+
+  assign request_null = request.null_entry;
+  assign request_slot = request.slot;
+  assign request_cand = request.cand;
+  assign request_first = request.first;
+  assign request_last = request.last;
+  assign rd_index = request.index;
 
   // returning reads, data in cycle g + 5
   typedef struct packed {
