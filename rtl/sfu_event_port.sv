@@ -1,8 +1,8 @@
 // Event port: append, cull and error events in one FIFO of eight.
-// Six entries queue behind a two-entry output buffer, and the port reads the
-// older buffer entry. evt_ready only moves the buffer's read side (its head
-// and valid bits), and the buffer refills from free entries known at the start
-// of the cycle, so the port input drives three registers. One event enters per
+// Five entries queue behind a two-entry buffer, which feeds the output
+// register that drives the port. The queue and the buffer's write side
+// act on state known at the start of the cycle, so evt_ready only selects
+// whether the output register takes the buffer's head. One event enters per
 // cycle, the allocator first, then the sweeper, then the intake.
 module sfu_event_port
   import sfu_pkg::*;
@@ -26,7 +26,7 @@ module sfu_event_port
   output logic busy
 );
 
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 5;
 
   logic open;
   logic accept;
@@ -54,45 +54,58 @@ module sfu_event_port
     end
   end
 
-  // output buffer
-  logic [1:0] slot_valid;
-  logic [1:0][EVT_W-1:0] slot_data;
-  logic head;
-  logic tail;
-  logic free;
+  // two-entry buffer, a lone entry always at the head
+  logic [1:0] spare_valid;
+  logic [1:0][EVT_W-1:0] spare_data;
+  logic spare_head;
+  logic spare_tail;
+  logic spare_free;
   logic fill;
-  logic taken;
+  logic out_valid;
+  logic advance;
+  logic take;
 
-  assign evt_valid = |slot_valid && !rst;
-  assign evt_data = slot_data[head];
-  assign taken = evt_ready && evt_valid;
-
-  // a lone entry always sits at the head
-  assign tail = slot_valid[head] ? !head : head;
-  assign free = !(&slot_valid);
+  assign spare_tail = spare_valid[spare_head] ? !spare_head : spare_head;
+  assign spare_free = !(&spare_valid);
 
   // an event goes straight to the buffer when nothing waits before it
-  assign fill = free && (!queue_empty || accept);
-  assign queue_pop = free && !queue_empty;
-  assign queue_push = accept && !(free && queue_empty);
+  assign fill = spare_free && (!queue_empty || accept);
+  assign queue_pop = spare_free && !queue_empty;
+  assign queue_push = accept && !(spare_free && queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      spare_data[spare_tail] <= queue_empty ? accept_data : queue_head;
+    end
+  end
+
+  // output register
+  assign evt_valid = out_valid && !rst;
+  assign advance = !out_valid || evt_ready;
+  assign take = advance && |spare_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= '0;
-      head <= 1'b0;
+      out_valid <= 1'b0;
+      spare_valid <= '0;
+      spare_head <= 1'b0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        slot_valid[k] <= (slot_valid[k] && !(taken && head == 1'(k))) || (fill && tail == 1'(k));
+      if (advance) begin
+        out_valid <= |spare_valid;
       end
-      if (taken) begin
-        head <= !head;
+      for (int k = 0; k < 2; k++) begin
+        spare_valid[k] <= (spare_valid[k] && !(take && spare_head == 1'(k)))
+                          || (fill && spare_tail == 1'(k));
+      end
+      if (take) begin
+        spare_head <= !spare_head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill) begin
-      slot_data[tail] <= queue_empty ? accept_data : queue_head;
+    if (advance) begin
+      evt_data <= spare_data[spare_head];
     end
   end
 
@@ -110,12 +123,10 @@ module sfu_event_port
     .full      (queue_full)
   );
 
-  assign busy = |slot_valid || !queue_empty;
+  assign busy = out_valid || |spare_valid || !queue_empty;
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) slot_valid != 2'b10 || head)
-    else $error("lone output entry away from the head");
-  assert property (@(posedge clk) disable iff (rst) slot_valid != 2'b01 || !head)
-    else $error("lone output entry away from the head");
+  assert property (@(posedge clk) disable iff (rst) spare_valid != (spare_head ? 2'b01 : 2'b10))
+    else $error("lone buffer entry away from the head");
 
 endmodule
