@@ -1,8 +1,8 @@
 // Match test of a lane's candidate records and choice of the best one.
 // Records arrive one per cycle, the candidates of a pixel in order and pixels
 // in order. Each takes three stages: the six partial products of the normal
-// dot product, their sums by weight with the gate taken off the upper sum, then
-// the sign of the whole against the gate and the running best. After
+// dot product, the rows and the gate compressed to a sum and a carry word,
+// then the sign of the whole and the running best. After
 // the last candidate of a pixel the pick is registered, and the best record
 // is held for the blend during the pick cycle.
 module sfu_lane_test
@@ -97,38 +97,57 @@ module sfu_lane_test
     end
   end
 
-  // local copy of the gate
+  // local copy of the gate, negated
   // The configuration changes only while the lanes are empty, so a copy one cycle late is
   // always settled when a record arrives.
-  logic signed [MNORM_W-1:0] gate;
+  localparam int TOTAL_W = PART_W + 10;
+
+  logic [TOTAL_W-1:0] gate_row;
 
   always_ff @(posedge clk) begin
-    gate <= normal_gate;
+    gate_row <= TOTAL_W'(-(TOTAL_W'(normal_gate) <<< 8));
   end
 
-  // stage 2: sums of the low and high partial products, less the gate
-  // dot - gate * 256 = (high_sum - gate) * 256 + low_sum, so the high sum takes the gate.
-  localparam int LOW_W = PART_W + 2;
-  localparam int HIGH_W = PART_W + 3;
+  // stage 2: dot - gate * 256 reduced to a sum and a carry word
+  // dot = high * 256 + low over the three axes. Only the sign of the total is used, so
+  // the seven rows are compressed without a carry chain and stage 3 adds the two words.
+  function automatic logic [1:0][TOTAL_W-1:0] compress(input logic [TOTAL_W-1:0] a,
+                                                        input logic [TOTAL_W-1:0] b,
+                                                        input logic [TOTAL_W-1:0] c);
+    logic [1:0][TOTAL_W-1:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
 
   logic compare_valid;
   logic compare_live;
   tag_t compare_tag;
   fields_t compare_fields;
   pixel_fields_t compare_pixel;
-  logic signed [LOW_W-1:0] compare_low;
-  logic signed [HIGH_W-1:0] compare_high;
-  logic signed [LOW_W-1:0] low_sum;
-  logic signed [HIGH_W-1:0] high_sum;
+  logic [TOTAL_W-1:0] compare_sum;
+  logic [TOTAL_W-1:0] compare_carry;
+  logic [6:0][TOTAL_W-1:0] row;
+  logic [1:0][TOTAL_W-1:0] first_low;
+  logic [1:0][TOTAL_W-1:0] first_high;
+  logic [1:0][TOTAL_W-1:0] second;
+  logic [1:0][TOTAL_W-1:0] third;
+  logic [1:0][TOTAL_W-1:0] fourth;
 
   always_comb begin
-    low_sum = '0;
-    high_sum = -HIGH_W'(gate);
     for (int i = 0; i < 3; i++) begin
-      low_sum = low_sum + LOW_W'($signed(sum_low[i]));
-      high_sum = high_sum + HIGH_W'($signed(sum_high[i]));
+      row[i] = TOTAL_W'($signed(sum_low[i]));
+      row[i + 3] = TOTAL_W'($signed(sum_high[i])) << 8;
     end
+    row[6] = gate_row;
   end
+
+  // three rows to two, four levels
+  assign first_low = compress(row[0], row[1], row[2]);
+  assign first_high = compress(row[3], row[4], row[5]);
+  assign second = compress(first_low[0], first_low[1], first_high[0]);
+  assign third = compress(second[0], second[1], first_high[1]);
+  assign fourth = compress(third[0], third[1], row[6]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,21 +162,20 @@ module sfu_lane_test
     compare_tag <= sum_tag;
     compare_fields <= sum_fields;
     compare_pixel <= sum_pixel;
-    compare_low <= low_sum;
-    compare_high <= high_sum;
+    compare_sum <= fourth[0];
+    compare_carry <= fourth[1];
   end
 
-  // stage 3: gate and running best
-  // The low eight bits of the low sum meet zeros only, so they carry nothing into the sign.
-  logic signed [HIGH_W:0] margin;
+  // stage 3: sign of the total and running best
+  logic [TOTAL_W-1:0] margin;
   logic pass;
   logic best_valid;
   logic [1:0] best_cand;
   logic take;
   logic matched;
 
-  assign margin = (HIGH_W + 1)'(compare_high) + (HIGH_W + 1)'(compare_low >>> 8);
-  assign pass = compare_live && !margin[HIGH_W];
+  assign margin = compare_sum + compare_carry;
+  assign pass = compare_live && !margin[TOTAL_W-1];
 
   // strictly greater, so a tie keeps the lower candidate
   assign take = pass && (compare_tag.first || !best_valid || compare_fields.conf > best_conf);
