@@ -97,20 +97,24 @@ module sfu_lane_test
     end
   end
 
-  // local copy of the gate, negated
-  // The configuration changes only while the lanes are empty, so a copy one cycle late is
-  // always settled when a record arrives.
-  localparam int TOTAL_W = PART_W + 10;
+  // local copy of the gate, negated, with the sign corrections of the rows
+  // Each signed row enters the compressors with its sign bit inverted, which adds
+  // 2^(w-1) at its top. The gate row takes those amounts off again, so no row needs
+  // sign extension. The configuration changes only while the lanes are empty, so a
+  // copy one cycle late is always settled when a record arrives.
+  localparam int TOTAL_W = PART_W + 9;
+  localparam logic [TOTAL_W-1:0] SIGN_BIAS = TOTAL_W'(3 * (1 << (PART_W - 1)))
+                                           + TOTAL_W'(3 * (1 << (PART_W + 7)));
 
   logic [TOTAL_W-1:0] gate_row;
 
   always_ff @(posedge clk) begin
-    gate_row <= TOTAL_W'(-(TOTAL_W'(normal_gate) <<< 8));
+    gate_row <= TOTAL_W'(-(TOTAL_W'(normal_gate) <<< 8)) - SIGN_BIAS;
   end
 
   // stage 2: dot - gate * 256 reduced to a sum and a carry word
-  // dot = high * 256 + low over the three axes. Only the sign of the total is used, so
-  // the seven rows are compressed without a carry chain and stage 3 adds the two words.
+  // dot = high * 256 + low over the three axes. Only the sign of the 27-bit total is
+  // used, so the seven rows are compressed without a carry chain and stage 3 adds the two words.
   function automatic logic [1:0][TOTAL_W-1:0] compress(input logic [TOTAL_W-1:0] a,
                                                         input logic [TOTAL_W-1:0] b,
                                                         input logic [TOTAL_W-1:0] c);
@@ -136,8 +140,8 @@ module sfu_lane_test
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      row[i] = TOTAL_W'($signed(sum_low[i]));
-      row[i + 3] = TOTAL_W'($signed(sum_high[i])) << 8;
+      row[i] = TOTAL_W'({!sum_low[i][PART_W-1], sum_low[i][PART_W-2:0]});
+      row[i + 3] = TOTAL_W'({!sum_high[i][PART_W-1], sum_high[i][PART_W-2:0]}) << 8;
     end
     row[6] = gate_row;
   end
