@@ -1,8 +1,9 @@
 // Depth gate: picks up to four candidate surfels from the 16 subpixels of a
 // window, one pixel per cycle. The first stage only registers the input, the
 // second finds keys, eligible subpixels and equal indices, the third drops
-// duplicates and compares keys, and the fourth ranks and selects into the
-// output skid buffer. The whole pipeline stalls while the skid buffer is full.
+// duplicates, compares keys and counts the subpixels ahead in pairs, and the
+// fourth adds up the ranks and selects into the output skid buffer. The whole
+// pipeline stalls while the skid buffer is full.
 module sfu_depth_gate
   import sfu_pkg::*;
 (
@@ -23,7 +24,7 @@ module sfu_depth_gate
 );
 
   localparam int PAIRS = SUBPIXELS * (SUBPIXELS - 1) / 2;
-  localparam int GROUPS = 4;
+  localparam int GROUPS = SUBPIXELS / 2;
 
   // pair number of subpixels j < k
   function automatic int pair_of(input int j, input int k);
@@ -46,9 +47,8 @@ module sfu_depth_gate
     return sum;
   endfunction
 
-  function automatic logic [3:0] thermo_count4(input logic [3:0] bits);
-    return thermo_merge(thermo_merge({3'b000, bits[0]}, {3'b000, bits[1]}),
-                        thermo_merge({3'b000, bits[2]}, {3'b000, bits[3]}));
+  function automatic logic [1:0] thermo_count2(input logic [1:0] bits);
+    return {bits[0] & bits[1], bits[0] | bits[1]};
   endfunction
 
   logic advance;
@@ -128,11 +128,11 @@ module sfu_depth_gate
   logic [31:0] s3_seq;
   logic [SUBPIXELS-1:0][INDEX_W-1:0] s3_index;
   logic [SUBPIXELS-1:0] s3_keep;
-  logic [SUBPIXELS-1:0][GROUPS-1:0][3:0] s3_ahead;
+  logic [SUBPIXELS-1:0][GROUPS-1:0][1:0] s3_ahead;
 
   logic [SUBPIXELS-1:0] keep;
   logic [SUBPIXELS-1:0][SUBPIXELS-1:0] ahead;
-  logic [SUBPIXELS-1:0][GROUPS-1:0][3:0] ahead_count;
+  logic [SUBPIXELS-1:0][GROUPS-1:0][1:0] ahead_count;
 
   always_comb begin
     for (int k = 0; k < SUBPIXELS; k++) begin
@@ -156,7 +156,7 @@ module sfu_depth_gate
         end
       end
       for (int g = 0; g < GROUPS; g++) begin
-        ahead_count[k][g] = thermo_count4(ahead[k][4 * g +: 4]);
+        ahead_count[k][g] = thermo_count2(ahead[k][2 * g +: 2]);
       end
     end
   end
@@ -178,8 +178,11 @@ module sfu_depth_gate
     logic [SUBPIXELS-1:0][3:0] rank;
     logic [CANDS-1:0][SUBPIXELS-1:0] pick;
     for (int k = 0; k < SUBPIXELS; k++) begin
-      rank[k] = thermo_merge(thermo_merge(s3_ahead[k][0], s3_ahead[k][1]),
-                             thermo_merge(s3_ahead[k][2], s3_ahead[k][3]));
+      logic [GROUPS/2-1:0][3:0] quad;
+      for (int g = 0; g < GROUPS / 2; g++) begin
+        quad[g] = thermo_merge({2'b00, s3_ahead[k][2 * g]}, {2'b00, s3_ahead[k][2 * g + 1]});
+      end
+      rank[k] = thermo_merge(thermo_merge(quad[0], quad[1]), thermo_merge(quad[2], quad[3]));
       pick[0][k] = s3_keep[k] && !rank[k][0];
       for (int c = 1; c < CANDS; c++) begin
         pick[c][k] = s3_keep[k] && rank[k][c-1] && !rank[k][c];
