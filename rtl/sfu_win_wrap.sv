@@ -59,16 +59,24 @@ module sfu_win_wrap (
     .bist_fail_addr (bist_fail_addr)
   );
 
-  // input select
+  // input select, from a register beside the macro
+  // The select follows bist_active a cycle late. The controller's first command reaches
+  // the collar output two cycles after active rises, and the engine is held and then
+  // reset on every exit, so no functional access meets the late select.
+  logic bist_select;
   logic next_ce;
   logic next_we;
   logic [5:0] next_addr;
   logic [WIDTH-1:0] next_data;
 
-  assign next_ce = bist_active ? collar_ce : acc_valid;
-  assign next_we = bist_active ? collar_we : acc_write;
-  assign next_addr = bist_active ? collar_addr : acc_addr;
-  assign next_data = bist_active ? collar_data : acc_wdata;
+  always_ff @(posedge clk) begin
+    bist_select <= bist_active;
+  end
+
+  assign next_ce = bist_select ? collar_ce : acc_valid;
+  assign next_we = bist_select ? collar_we : acc_write;
+  assign next_addr = bist_select ? collar_addr : acc_addr;
+  assign next_data = bist_select ? collar_data : acc_wdata;
 
   // input register beside the macro
   logic macro_ce;
