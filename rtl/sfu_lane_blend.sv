@@ -124,11 +124,15 @@ module sfu_lane_blend
   logic [RNORM_W-1:0] feed_normal;
   logic [RNORM_W-1:0] feed_measured;
 
+  logic following;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       follow <= '0;
+      following <= 1'b0;
     end else begin
       follow <= {follow[1], in_valid};
+      following <= in_valid || follow[1];
     end
   end
 
@@ -145,11 +149,8 @@ module sfu_lane_blend
     end
   end
 
-  // Picks are four cycles apart, so the feed selects on its own registers and the pick's
-  // valid reaches only the valid bit.
-  logic following;
-
-  assign following = |follow;
+  // Picks are four cycles apart, so the feed selects on its own register, following
+  // (any bit of follow), and the pick's valid reaches only the valid bit.
   assign feed.valid = in_valid || following;
   assign feed.axis = follow[1] ? 2'd1 : follow[2] ? 2'd2 : 2'd0;
   assign feed.tag = following ? follow_tag : write_tag;
@@ -617,6 +618,9 @@ module sfu_lane_blend
   assert property (@(posedge clk) disable iff (rst)
                    in_valid |-> !(|recent))
     else $error("picks less than four cycles apart");
+  assert property (@(posedge clk) disable iff (rst)
+                   following == |follow)
+    else $error("feed select out of step");
   assert property (@(posedge clk) disable iff (rst)
                    normal_valid |-> !$isunknown({normal_value, normal_slot}))
     else $error("fused normal has unknown bits");
