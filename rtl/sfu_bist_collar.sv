@@ -35,8 +35,8 @@ module sfu_bist_collar #(
   logic command_en;
   logic command_we;
   logic [7:0] command_addr;
-  logic command_even;
-  logic command_odd;
+  logic command_bit;
+  logic command_bg;
   logic command_cmp;
 
   always_ff @(posedge bist_clk) begin
@@ -47,18 +47,16 @@ module sfu_bist_collar #(
     end
     command_we <= bist_we;
     command_addr <= bist_addr;
-    command_even <= bist_bit;
-    command_odd <= bist_bit ^ bist_bg;
+    command_bit <= bist_bit;
+    command_bg <= bist_bg;
     command_cmp <= bist_cmp;
   end
 
   // bit k is bist_bit, inverted on odd bits with the alternating background
-  // The even and odd values are registered apart, so the data pattern reaches the
-  // macro input registers without a gate.
-  function automatic logic [WIDTH-1:0] pattern(input logic even, input logic odd);
+  function automatic logic [WIDTH-1:0] pattern(input logic data_bit, input logic background);
     logic [WIDTH-1:0] word;
     for (int k = 0; k < WIDTH; k++) begin
-      word[k] = k[0] ? odd : even;
+      word[k] = data_bit ^ (background & k[0]);
     end
     return word;
   endfunction
@@ -66,13 +64,13 @@ module sfu_bist_collar #(
   assign cmd_ce = command_en;
   assign cmd_we = command_we;
   assign cmd_addr = command_addr[ADDR_W-1:0];
-  assign cmd_data = pattern(command_even, command_odd);
+  assign cmd_data = pattern(command_bit, command_bg);
 
   // expected read, delayed to the read-data register
   logic [COMPARE_DELAY-1:0] check_valid;
   logic [COMPARE_DELAY-1:0][7:0] check_addr;
-  logic [COMPARE_DELAY-1:0] check_even;
-  logic [COMPARE_DELAY-1:0] check_odd;
+  logic [COMPARE_DELAY-1:0] check_bit;
+  logic [COMPARE_DELAY-1:0] check_bg;
 
   always_ff @(posedge bist_clk) begin
     if (bist_start) begin
@@ -81,8 +79,8 @@ module sfu_bist_collar #(
       check_valid <= {check_valid[COMPARE_DELAY-2:0], command_en && !command_we && command_cmp && bist_active};
     end
     check_addr <= {check_addr[COMPARE_DELAY-2:0], command_addr};
-    check_even <= {check_even[COMPARE_DELAY-2:0], command_even};
-    check_odd <= {check_odd[COMPARE_DELAY-2:0], command_odd};
+    check_bit <= {check_bit[COMPARE_DELAY-2:0], command_bit};
+    check_bg <= {check_bg[COMPARE_DELAY-2:0], command_bg};
   end
 
   // compare and record
@@ -95,7 +93,7 @@ module sfu_bist_collar #(
     logic [WIDTH-1:0] difference;
     logic [GROUPS-1:0] group_mismatch;
 
-    assign difference = read_data ^ pattern(check_even[COMPARE_DELAY-2], check_odd[COMPARE_DELAY-2]);
+    assign difference = read_data ^ pattern(check_bit[COMPARE_DELAY-2], check_bg[COMPARE_DELAY-2]);
 
     always_ff @(posedge bist_clk) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -105,7 +103,7 @@ module sfu_bist_collar #(
 
     assign mismatch = check_valid[COMPARE_DELAY-1] && |group_mismatch;
   end else begin : g_compare
-    assign mismatch = check_valid[COMPARE_DELAY-1] && read_data != pattern(check_even[COMPARE_DELAY-1], check_odd[COMPARE_DELAY-1]);
+    assign mismatch = check_valid[COMPARE_DELAY-1] && read_data != pattern(check_bit[COMPARE_DELAY-1], check_bg[COMPARE_DELAY-1]);
   end
 
   always_ff @(posedge bist_clk) begin
