@@ -2,14 +2,25 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-proc read_libraries {} {
-    global tech_lef cell_lefs macro_lefs std_libs macro_libs
+# Read the views of one corner, or of both as "slow fast", each then under its own name.
+proc read_libraries {{corners slow}} {
+    global tech_lef cell_lefs macro_lefs std_libs fast_libs macro_libs
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach lib [concat $std_libs $macro_libs] {
-        read_liberty $lib
+    set files [dict create slow $std_libs fast $fast_libs]
+    if {[llength $corners] == 1} {
+        foreach lib [concat [dict get $files $corners] $macro_libs] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [dict get $files $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -20,13 +31,18 @@ proc stage_dir {stage} {
     return $dir
 }
 
-# Read the database of an earlier stage, with the constraints of one mode.
-proc load_stage {stage {mode func}} {
+# Read the database of an earlier stage, with the constraints of one mode. Once the tree
+# is built (::clock_tree_built set), the clocks are propagated.
+proc load_stage {stage {mode func} {corners slow}} {
     global design sdc_files platform
-    read_libraries
+    read_libraries $corners
     read_db [file join [stage_dir $stage] $design.odb]
     read_sdc [dict get $sdc_files $mode]
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
     source [file join $platform setRC.tcl]
+    set_wire_rc -clock -layer $::clock_wire_layer
 
     # The platform gives M8 and M9 no resistance, which stops a drop analysis of the grid.
     set_layer_rc -layer M8 -resistance 8.4e-3

@@ -71,7 +71,7 @@ set window_left [expr {$core_left + $intake_width}]
 set depth_gate_left [expr {$window_left + 2 * $window_width}]
 set band_bottom [expr {$core_bottom + $bank_height}]
 set band_top [expr {$core_top - $bank_height}]
-set window_top [expr {$core_bottom + 4 * $window_height}]
+set window_top [expr {$core_bottom + 4 * $window_height + 3 * $window_gap}]
 
 if {$intake_width < 18.0 || $bank_left - $depth_gate_left < 30.0 || $band_top - $band_bottom < 56.0} {
     error "floorplan: the macros leave no room for the intake, depth gate or band"
@@ -121,10 +121,11 @@ proc find_macro {prefix} {
 
 # Window buffer: side 0 in the west column with its pins to the intake, side 1 back to back
 # with it and its pins to the depth gate. Each column stands on the south edge, clock pins
-# on the north sides.
+# on the north sides. Stacked macros keep a small gap, because a pin at the top corner of
+# one can't be reached without breaking M4 spacing to the macro that abuts it.
 for {set macro 0} {$macro < 8} {incr macro} {
     set inst [find_macro "u_winbuf.g_macro\[$macro\]."]
-    set y [expr {$core_bottom + ($macro % 4) * $window_height}]
+    set y [expr {$core_bottom + ($macro % 4) * ($window_height + $window_gap)}]
     if {$macro < 4} {
         place_fixed $inst $window_left $y R0
     } else {

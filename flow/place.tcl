@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, scan chains, design repair, detailed placement
+# Placement: timing-driven global placement, scan chains, design and setup repair, detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -10,7 +10,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
+
+# Repair leaves nets under case analysis unbuffered, so scan_en is freed for it and gets its
+# buffer tree, then held again for timing.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,6 +20,9 @@ foreach vt $vts {
         [file join $lib_dir asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz] \
         [file join $lib_dir asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz]
 }
+# fast corner for hold; the macros have one typical view, which serves both corners
+set fast_libs [lmap lib $std_libs { string map {_SS_ _FF_} $lib }]
+
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
 set macro_libs [lmap master $macro_masters { file join $build lib $master.lib }]
 
@@ -45,6 +48,7 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set macro_halo 2.0
+set window_gap 1.0
 set bank_channel 14.0
 
 # routing
@@ -66,3 +70,28 @@ set lockup_latch DLLx1_ASAP7_75t_L
 
 # placement
 set place_density 0.70
+
+# clock tree: large LVT buffers, clock wires priced as M5, skew kept under the 60 ps limit
+# with room for routing
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# hold repair aims a little past zero at both corners
+set hold_margin 5
+
+# global routing: capacity held back on the crowded lower layers
+set layer_adjustments {M1 0.5 M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# fill: plain fillers of every threshold, because each gap takes the implant of its
+# neighbours, and no decap cells, which can break spacing to wires once routed
+set fill_cells [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set physical_cells [concat $fill_cells $tap_cell]
+
+# stream: cell layouts of the kit; the SRAM macros have none and keep their outline only
+set cell_gds [lmap vt $vts { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set layout_tech [file join $platform KLayout asap7.lyt]
+set outline_only {fake.*}

@@ -1,0 +1,81 @@
+# ECO round on the routed design: timing repair on extracted parasitics in one mode, then
+# incremental routing of what changed
+# usage: MODE=func (default), run by the layout tool (see tools/tools.mk)
+
+source [file join [file dirname [info script]] common.tcl]
+
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "droute"}]
+set ::clock_tree_built 1
+load_stage $source_stage $mode {slow fast}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join [stage_dir $source_stage] $design.spef]
+}
+
+set block [ord::get_db_block]
+set report_dir [stage_dir eco]
+
+# Pins and places of every net, to find the nets that the repair touches
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+puts [format "eco %s before: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+remove_fillers
+set before [net_signatures]
+set cells_before [llength [$block getInsts]]
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Wires of every net whose pins changed or moved are routed anew.
+set touched 0
+dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "eco $mode: [expr {[llength [$block getInsts]] - $cells_before}] cells more, $touched nets to route anew"
+global_route -end_incremental
+
+detailed_route -output_drc [file join $report_dir drc_$mode.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc [file join $report_dir drc_final.rpt]
+set drc_file [open [file join $report_dir drc_final.rpt]]
+puts "eco: [regexp -all -line {^violation type} [read $drc_file]] router violations after fill"
+close $drc_file
+
+save_stage eco
+write_verilog -remove_cells $physical_cells [file join $report_dir $design.v]
+
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [file join $report_dir $design.spef]
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $report_dir $design.spef]
+}
+puts [format "eco %s after: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
