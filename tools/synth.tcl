@@ -12,6 +12,11 @@ set_thread_count $thread_count
 read_liberty -dont_use $dont_use {*}$std_libs
 read_liberty {*}$macro_libs
 
+# units kept as modules with their own ports, for the equivalence check unit by unit
+if {[info exists keep_units]} {
+    set_keep_hierarchy -ports $keep_units
+}
+
 read_rtl -top $design {*}$rtl_files
 
 # Registers keep their source names and are neither joined nor dropped when constant, so
