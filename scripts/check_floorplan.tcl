@@ -237,7 +237,8 @@ verdict "scan flops" [expr {![llength $plain] && !$loose_enable}] \
     "[llength $scan_flops] scan flops, [llength $plain] plain core flops [lrange $plain 0 2], $loose_enable without scan_en on SE"
 
 # Chains are traced from each scan_in through SI and QN, across buffers, inverters and
-# lockup latches, to a scan_out.
+# lockup latches, to a scan_out. A flop's output may also reach functional ports, which are
+# passed over.
 proc next_flop {net} {
     set seen {}
     set queue [list $net]
@@ -246,7 +247,9 @@ proc next_flop {net} {
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
         }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue

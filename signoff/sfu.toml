@@ -1,9 +1,10 @@
-include = "signoff/sfu.limits.toml"
+include = ["signoff/sfu.limits.toml", "signoff/sfu.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/sfu.v"
-def = "build/flow/place/sfu.def"
+def = "build/flow/eco/sfu.def"
+gds = "build/flow/gds/sfu.gds"
 
 # the first mode is the main one
 [[mode]]
@@ -22,19 +23,25 @@ sdc = ["constraints/sfu_capture.sdc"]
 name = "bist"
 sdc = ["constraints/sfu_bist.sdc"]
 
-# own behavioural models: the kit's 256x128 model ORs writes, the 64x256 has none
-# and the 64x64 register file's has the wrong ports
+# Own behavioural models: the kit's 256x128 model ORs writes, the 64x256 has none
+# and the 64x64 register file's has the wrong ports. The timing views are the flow's
+# run-time copies of the kit's without their power groups, whose placeholder clock
+# energy (about 4 mW a macro at 1.47 GHz) would come on top of the specification's
+# 3, 2 and 1 mW that [power] adds for each macro.
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sfu_fault_pkg.sv", "macros/fakeram_256x128.sv"]
+lib = "build/flow/lib/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/sfu_fault_pkg.sv", "macros/fakeram7_64x256.sv"]
+lib = "build/flow/lib/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/sfu_fault_pkg.sv", "macros/fakeregfile_64x64.sv"]
+lib = "build/flow/lib/fakeregfile_64x64.lib"
 
 # In shift the clock controller's own registers still run on clk, so the shift
 # constraints define it, and the functional ports keep their budgets there.
