@@ -14,9 +14,10 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 
 
 .PHONY: ci bench early equivalence all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
+.PHONY: power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization
 .DELETE_ON_ERROR:
 
-all: place picture check-floorplan
+all: place picture check-floorplan gds routed-picture
 
 # A stage reruns when the content of its inputs changes: each stamp holds their sums and
 # is rewritten only when those differ.
@@ -76,8 +77,93 @@ $(FLOW)/place/inputs.md5: flow/place.tcl flow/scan_stitch.tcl flow/report_modes.
 $(FLOW)/place/sfu.odb: $(FLOW)/place/inputs.md5
 	$(call layout,flow/place.tcl,$(FLOW)/place/place.log)
 	for mode in $(TIMED_MODES); do \
-	    MODE=$$mode $(call layout,flow/report_modes.tcl,$(FLOW)/place/timing_$$mode.log) || exit 1; \
+	    STAGE=place MODE=$$mode $(call layout,flow/report_modes.tcl,$(FLOW)/place/timing_$$mode.log) || exit 1; \
 	done
+
+# timing of a stage in every mode at both corners, one corner loaded at a time
+CORNERS := slow fast
+report_timing = for mode in $(TIMED_MODES); do for corner in $(CORNERS); do \
+	    STAGE=$(1) MODE=$$mode CORNER=$$corner $(call layout,flow/report_modes.tcl,$(FLOW)/$(1)/timing_$${mode}_$${corner}.log) || exit 1; \
+	done; done; grep -h "^$(1) .*WNS" $(FLOW)/$(1)/timing_*.log
+
+# clock tree and setup repair, then hold repair in each mode in turn
+cts: $(FLOW)/cts/sfu.odb
+$(FLOW)/cts/inputs.md5: flow/cts.tcl flow/hold.tcl flow/scan_stitch.tcl flow/report_modes.tcl $(SETTINGS) $(SDC) $(FLOW)/place/sfu.odb FORCE
+	@mkdir -p $(@D); $(stamp)
+$(FLOW)/cts/sfu.odb: $(FLOW)/cts/inputs.md5
+	$(call layout,flow/cts.tcl,$(FLOW)/cts/cts.log)
+	for mode in $(TIMED_MODES); do \
+	    MODE=$$mode $(call layout,flow/hold.tcl,$(FLOW)/cts/hold_$$mode.log) || exit 1; \
+	done
+	$(call report_timing,cts)
+
+# global routing with repair on its parasitics
+groute: $(FLOW)/groute/sfu.odb
+$(FLOW)/groute/inputs.md5: flow/groute.tcl flow/report_modes.tcl $(SETTINGS) $(SDC) $(FLOW)/cts/sfu.odb FORCE
+	@mkdir -p $(@D); $(stamp)
+$(FLOW)/groute/sfu.odb: $(FLOW)/groute/inputs.md5
+	$(call layout,flow/groute.tcl,$(FLOW)/groute/groute.log)
+	$(call report_timing,groute)
+
+# detailed routing, fill, netlist and parasitics
+droute: $(FLOW)/droute/sfu.odb
+$(FLOW)/droute/inputs.md5: flow/droute.tcl flow/report_modes.tcl $(SETTINGS) $(SDC) $(FLOW)/groute/sfu.odb FORCE
+	@mkdir -p $(@D); $(stamp)
+$(FLOW)/droute/sfu.odb: $(FLOW)/droute/inputs.md5
+	$(call layout,flow/droute.tcl,$(FLOW)/droute/droute.log)
+	$(call report_timing,droute)
+
+# ECO rounds on the routed design, one for each mode named, each from the last. Shift is
+# left out: its hold repair pads functional port paths that shift times against test_clk,
+# and so breaks setup in the at-speed modes.
+ECO_MODES := func
+eco: $(FLOW)/eco/sfu.odb
+$(FLOW)/eco/inputs.md5: flow/eco.tcl flow/report_modes.tcl $(SETTINGS) $(SDC) $(FLOW)/droute/sfu.odb FORCE
+	@mkdir -p $(@D); $(stamp)
+$(FLOW)/eco/sfu.odb: $(FLOW)/eco/inputs.md5
+	from=droute; for mode in $(ECO_MODES); do \
+	    ECO_FROM=$$from MODE=$$mode $(call layout,flow/eco.tcl,$(FLOW)/eco/eco_$$mode.log) || exit 1; from=eco; \
+	done
+	$(call report_timing,eco)
+
+# the final layout: sign-off reads eco/sfu.def, eco/sfu.v and gds/sfu.gds
+gds: $(FLOW)/gds/sfu.gds
+$(FLOW)/gds/sfu.gds: flow/gds_merge.py flow/settings.tcl $(FLOW)/eco/sfu.odb
+	@mkdir -p $(@D)
+	$(call merge_stream,flow/gds_merge.py,eco,$(FLOW)/gds/gds.log)
+
+routed-picture: $(FLOW)/routed.png
+$(FLOW)/routed.png: flow/picture.tcl $(FLOW)/eco/sfu.odb
+	PICTURE_STAGE=eco PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=640 $(call open_layout,flow/picture.tcl,$(FLOW)/routed_picture.log)
+
+# own checks on the final layout
+# A failing own check passes here only while signoff/pending lists it under its target's name.
+check-layout:
+	@for check in check-clock check-vt check-hold check-utilization; do \
+	    if ! $(MAKE) --no-print-directory $$check; then \
+	        if grep -q "^$$check " signoff/pending; then echo "OPEN $$check: listed in signoff/pending"; \
+	        else echo "FAIL $$check: not listed in signoff/pending"; exit 1; fi; \
+	    fi; \
+	done
+check-clock: $(FLOW)/eco/sfu.odb
+	status=0; \
+	for corner in $(CORNERS); do \
+	    CORNER=$$corner $(call layout,scripts/check_clock_tree.tcl,$(FLOW)/check_clock_$$corner.log) > /dev/null || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(FLOW)/check_clock_$$corner.log; \
+	done; exit $$status
+check-vt check-hold check-utilization: check-%: $(FLOW)/eco/sfu.odb
+	$(call open_layout,scripts/check_$*.tcl,$(FLOW)/check_$*.log); status=$$?; \
+	    grep -E '^(PASS|FAIL) ' $(FLOW)/check_$*.log; exit $$status
+
+# The sign-off configuration feeds the grid at the bump pads that the power-grid stage found
+# on the outline. check-power-sources fails when the committed copy is stale.
+POWER_SOURCES_HEADER := "\# Feed points of the drop analysis at the bump pads, generated by flow/power_grid.tcl\n\# from the floorplan's outline; make power-sources copies them here."
+power-sources: $(FLOW)/power_grid/sfu.odb
+	{ printf $(POWER_SOURCES_HEADER)"\n"; cat $(FLOW)/power_grid/sources.toml; } > signoff/sfu.power.toml
+check-power-sources: $(FLOW)/power_grid/sfu.odb
+	@{ printf $(POWER_SOURCES_HEADER)"\n"; cat $(FLOW)/power_grid/sources.toml; } | cmp -s - signoff/sfu.power.toml \
+	    && echo "PASS power sources: signoff/sfu.power.toml matches the grid" \
+	    || { echo "FAIL power sources: signoff/sfu.power.toml differs from the grid; run make power-sources"; exit 1; }
 
 picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: flow/picture.tcl $(FLOW)/place/sfu.odb
@@ -88,9 +174,17 @@ check-floorplan: $(FLOW)/place/sfu.odb
 	$(call open_layout,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log); status=$$?; \
 	    grep -E '^(PASS|FAIL) |^check_floorplan' $(FLOW)/check_floorplan.log; exit $$status
 
-# equivalence of the synthesized netlist with the RTL
-equivalence: $(FLOW)/synth/sfu.v
-	$(call prove_equal,$(FLOW)/synth/sfu.v,$(FLOW)/synth/stages,build/equivalence,$(RTL))
+# Equivalence with the RTL. By default a synthesis that keeps the units is proved unit by
+# unit. EQUIV_NETLIST names another netlist or a layout database, which is proved as one job.
+EQUIV := build/equiv
+EQUIV_NETLIST ?= $(EQUIV)/synth/sfu.v
+EQUIV_HINTS ?= -
+$(EQUIV)/synth/inputs.md5: $(RTL) $(SDC) tools/synth.tcl tools/synth_units.tcl tools/tools.mk flow/settings.tcl $(MACRO_LIBS) FORCE
+	@mkdir -p $(@D); $(stamp)
+$(EQUIV)/synth/sfu.v: $(EQUIV)/synth/inputs.md5
+	$(call synthesize_units,$(EQUIV)/synth,$(RTL)) > $(EQUIV)/synth/synth.log 2>&1
+equivalence: $(EQUIV_NETLIST)
+	$(call prove_equal,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV)/check,$(RTL))
 
 # sign-off checks that need only the sources, then the constraints and taps on the placed DEF
 SIGNOFF := signoff run signoff/sfu.toml -j $(THREADS)
@@ -108,3 +202,92 @@ include model/model.mk
 
 clean:
 	rm -rf $(FLOW)
+
+# Gate-level simulation of the layout's netlist. The netlist, the chain table and the capture
+# probe are written from the database of GATESIM_STAGE, and NETLIST may name another netlist
+# of the same design (GATESIM_RUN then keeps its builds and logs apart).
+.PHONY: gatesim gatesim-netlist gatesim-shift gatesim-capture gatesim-bist gatesim-reset gatesim-4state gatesim-faults
+
+GATESIM_STAGE ?= place
+GATESIM := build/gatesim/$(GATESIM_STAGE)
+GATESIM_RUN ?= $(GATESIM)
+NETLIST ?= $(GATESIM)/sfu.v
+SEED ?= 1
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+    SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+VT_CELLS := build/gatesim/cells_vt.v
+# Verilator takes the kit's combinational models and our own sequential ones
+VERILATOR_CELLS := $(filter-out %SEQ_RVT_TT_220101.v,$(CELL_MODELS)) tests/gates/cells_seq.v
+GATES_BENCH := $(GATESIM_RUN)/obj/tb_gates
+
+gatesim: gatesim-shift gatesim-capture gatesim-bist gatesim-reset
+
+gatesim gatesim-netlist gatesim-shift gatesim-capture gatesim-bist gatesim-reset gatesim-4state gatesim-faults: THREADS = 2
+
+gatesim-netlist: $(GATESIM)/sfu.v
+$(GATESIM)/sfu.v $(GATESIM)/chains.txt $(GATESIM)/probes.svh &: tests/gates/write_netlist.tcl $(FLOW)/$(GATESIM_STAGE)/sfu.odb
+	@mkdir -p $(GATESIM)
+	GATESIM_DB=$(FLOW)/$(GATESIM_STAGE)/sfu.odb GATESIM_OUT=$(GATESIM) \
+	    $(call layout,tests/gates/write_netlist.tcl,$(GATESIM)/netlist.log)
+	@grep -E '^scan chain' $(GATESIM)/netlist.log
+
+$(VT_CELLS): tests/gates/vt_cells.py
+	@mkdir -p $(@D)
+	python3 tests/gates/vt_cells.py $@ $(CELL_MODELS)
+
+# One Verilator model for the shift, capture and BIST runs. The data-flow optimization and the
+# C++ optimizer are off because with them the flat netlist took over 80 minutes to build,
+# against about 27 without, and the runs are short.
+$(GATES_BENCH): $(NETLIST) $(GATESIM)/probes.svh $(VT_CELLS) tests/gates/cells_seq.v tests/gates/gates.f $(shell cat tests/gates/gates.f)
+	@mkdir -p $(@D)
+	verilator --binary --timing --verilate-jobs 1 --build-jobs 2 -fno-dfg -CFLAGS -O0 \
+	    --top-module tb_gates --timescale 1ns/1ps --no-sched-zero-delay \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+	    -I$(GATESIM) -Mdir $(@D) -o tb_gates -f tests/gates/gates.f $(VT_CELLS) $(VERILATOR_CELLS) $(NETLIST) \
+	    > $(GATESIM_RUN)/verilate.log 2>&1
+
+GATES_RUN_ARGS ?=
+gatesim-shift gatesim-capture gatesim-bist: gatesim-%: $(GATES_BENCH) $(GATESIM)/chains.txt
+	$(GATES_BENCH) +run=$* +chains=$(GATESIM)/chains.txt +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	    $(GATES_RUN_ARGS) > $(GATESIM_RUN)/$*.log 2>&1; status=$$?; \
+	    grep -Ev '^(- |%|\[|Aborting)' $(GATESIM_RUN)/$*.log; exit $$status
+
+gatesim-reset: $(NETLIST) $(VT_CELLS) tests/gates/reset.f $(shell cat tests/gates/reset.f)
+	tools/gatesim.sh tb_reset $(GATESIM_RUN)/reset tests/gates/reset.f $(GATESIM) $(VT_CELLS) $(CELL_MODELS) $(NETLIST) \
+	    > $(GATESIM_RUN)/reset.log 2>&1; status=$$?; \
+	    grep -E '^(outputs|checked|rst_n|scan_out|final|NOTE|ERROR|PASS|FAIL|[0-9]+ output)' $(GATESIM_RUN)/reset.log; \
+	    exit $$status
+
+# The shift, capture and BIST runs again in four states, in about a minute
+gatesim-4state: $(NETLIST) $(GATESIM)/chains.txt $(GATESIM)/probes.svh $(VT_CELLS) tests/gates/gates.f $(shell cat tests/gates/gates.f)
+	for run in shift capture bist; do \
+	    tools/gatesim.sh tb_gates $(GATESIM_RUN)/gates_4state tests/gates/gates.f $(GATESIM) $(VT_CELLS) $(CELL_MODELS) \
+	        $(NETLIST) +run=$$run +chains=$(GATESIM)/chains.txt > $(GATESIM_RUN)/$${run}_4state.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|ERROR|capture|BIST|readies|  *[0-9]+ .*FAIL$$)' $(GATESIM_RUN)/$${run}_4state.log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# Every bench must fail on a netlist with a broken chain, a capture counter that cannot reach two
+# and a TAP output without its reset, and the BIST run on a macro model with a stuck bit.
+FAULTS := build/gatesim/faults
+GATES_FAULTS := 'u_read_xbar.rd_data[0]$$_DFF_P_:SI=1'"'"'b0' 'u_occ.pulse_count[1]$$_DFFE_PP_:D=1'"'"'b0' \
+    'u_tap.tdo_en$$_DFF_NN0_:RESETN=1'"'"'b1'
+$(FAULTS)/sfu.v: $(GATESIM)/sfu.v tests/gates/mutate.py
+	@mkdir -p $(@D)
+	python3 tests/gates/mutate.py $< $@ $(GATES_FAULTS)
+
+# A bench counts as failing only on its own FAIL line, not on a build error.
+gatesim-faults: $(FAULTS)/sfu.v
+	for run in shift capture reset bist; do \
+	    if [ $$run = bist ]; then \
+	        args="GATES_RUN_ARGS=+stuck_at_0=g_bank[5].u_bank.u_ram +stuck_address=77 +stuck_bit=3"; \
+	    else \
+	        args="NETLIST=$(FAULTS)/sfu.v GATESIM_RUN=$(FAULTS)"; \
+	    fi; \
+	    $(MAKE) --no-print-directory gatesim-$$run "$$args" > $(FAULTS)/make_$$run.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|ERROR|capture|macro model|  *[0-9]+ .*FAIL$$)' $(FAULTS)/make_$$run.log | head -8; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL gates' $(FAULTS)/make_$$run.log; then \
+	        echo "FAIL faults: gatesim-$$run did not fail on its faulty input"; exit 1; \
+	    fi; \
+	done
+	@echo "PASS faults: every bench failed on its faulty input"
