@@ -14,7 +14,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 
 
 .PHONY: ci bench early equivalence all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
-.PHONY: power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization
+.PHONY: ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan gds routed-picture
@@ -189,14 +189,33 @@ equivalence: $(EQUIV_NETLIST)
 # sign-off checks that need only the sources, then the constraints and taps on the placed DEF
 SIGNOFF := signoff run signoff/sfu.toml -j $(THREADS)
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: $(FLOW)/place/sfu.odb
 	$(SIGNOFF) --early $(FLOW)/place/sfu.def --out build/signoff/early
 
-# The continuous-integration run. The equivalence check is left out until it decides: on the
-# synthesized netlist it ends without an answer (runs/README.rst).
-ci: bench all early
+# sign-off's layout and timing checks on the routed design; a miss passes only while
+# signoff/pending lists it
+layout-signoff: $(FLOW)/gds/sfu.gds
+	$(SIGNOFF) --only placement,macros,grid,routing,slack,electrical --out build/signoff/layout
+
+# the short gate-level runs on the final netlist
+gatesim-ci:
+	$(MAKE) --no-print-directory gatesim-netlist gatesim-reset gatesim-4state GATESIM_STAGE=eco
+
+# The whole sign-off run from a clean checkout: the flow to GDS, the own checks, then every check.
+signoff: all check-layout check-power-sources
+	$(SIGNOFF) --out build/signoff/sfu
+
+# The continuous-integration run: the bench checks beside the flow (make -j2 ci), then the
+# checks on the placed and routed design, equivalence unit by unit and the short gate-level runs.
+ci: ci-bench ci-layout
+ci-bench: bench
+ci-layout: all
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-layout check-power-sources layout-signoff
+	$(MAKE) --no-print-directory equivalence THREADS=4
+	$(MAKE) --no-print-directory gatesim-ci
 
 include model/model.mk
 

@@ -12,6 +12,19 @@ set report_dir [stage_dir droute]
 detailed_route -output_drc [file join $report_dir drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# A call that ends with violations left is followed by up to two more, which start from its
+# wires and rework only the marked areas.
+for {set round 1} {$round <= 2} {incr round} {
+    detailed_route -check_only -output_drc [file join $report_dir drc_round$round.rpt]
+    set drc_file [open [file join $report_dir drc_round$round.rpt]]
+    set left [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+    if {$left == 0} break
+    puts "droute: $left violations left, routing again"
+    detailed_route -output_drc [file join $report_dir drc.rpt] \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
