@@ -14,10 +14,10 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 
 
 .PHONY: ci bench early equivalence all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
-.PHONY: ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization
+.PHONY: loop-report ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization
 .DELETE_ON_ERROR:
 
-all: place picture check-floorplan gds routed-picture
+all: place picture check-floorplan gds routed-picture loop-report
 
 # A stage reruns when the content of its inputs changes: each stamp holds their sums and
 # is rewritten only when those differ.
@@ -164,6 +164,11 @@ check-power-sources: $(FLOW)/power_grid/sfu.odb
 	@{ printf $(POWER_SOURCES_HEADER)"\n"; cat $(FLOW)/power_grid/sources.toml; } | cmp -s - signoff/sfu.power.toml \
 	    && echo "PASS power sources: signoff/sfu.power.toml matches the grid" \
 	    || { echo "FAIL power sources: signoff/sfu.power.toml differs from the grid; run make power-sources"; exit 1; }
+
+# the one-cycle scoreboard check and the read-modify-write loop, stage by stage, placed and routed
+loop-report: $(FLOW)/place/timing_loop.rpt $(FLOW)/eco/timing_loop.rpt
+$(FLOW)/%/timing_loop.rpt: flow/report_loop.tcl $(FLOW)/%/sfu.odb
+	STAGE=$* $(call layout,flow/report_loop.tcl,$(FLOW)/$*/report_loop.log)
 
 picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: flow/picture.tcl $(FLOW)/place/sfu.odb

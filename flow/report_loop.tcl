@@ -4,12 +4,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set stage $::env(STAGE)
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 load_stage $stage func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$stage eq "place"} {
+if {$stage in {place cts}} {
     estimate_parasitics -placement
 } else {
-    estimate_parasitics -global_routing
+    read_spef [file join [stage_dir $stage] $design.spef]
 }
 
 set report [open [file join [stage_dir $stage] timing_loop.rpt] w]
