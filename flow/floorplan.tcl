@@ -30,11 +30,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# 4:3 core, long side east-west, snapped to whole sites and rows
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+# 4:3 core, long side east-west, in whole sites and rows: the fixed outline, else the one
+# that the target utilization gives
+if {[info exists core_rows]} {
+    set core_height [expr {$core_rows * $row_height}]
+    set core_width [expr {$core_sites * $site_width}]
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {sqrt($core_area / $aspect)}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+    set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+}
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -44,6 +44,11 @@ foreach mode $modes {
 # floorplan
 set utilization 0.62
 set aspect [expr {4.0 / 3.0}]
+# The outline is fixed since the RTL freeze: 62% utilization of the frozen netlist's cells,
+# scan flops counted at their scan twins' size, and macros gives 950 rows of 0.27 um and
+# 6,333 sites of 0.054 um, a core of 341.982 x 256.500 um.
+set core_rows 950
+set core_sites 6333
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
