@@ -30,13 +30,17 @@ um2 the core is::
    width     = 4/3 x height, rounded to whole sites (0.054 um)
 
 The die adds a margin of four rows (1.08 um) on every side. The outline is
-fixed at RTL freeze.
+fixed since the RTL freeze (commit ``885c1d3``), where the frozen netlist's
+19,239 um2 of cells give 950 rows and 6,333 sites. ``flow/settings.tcl``
+holds these two numbers, and the floorplan script takes them in place of the
+formula.
 
 ==============================  ==============  ===============  ===============
 case                            cells (um2)     core (um)        die (um)
 ==============================  ==============  ===============  ===============
 planned estimate, LANES = 4     about 11,000    315 x 236        317 x 238
 first synthesis, LANES = 4      34,791          387.72 x 290.79  389.88 x 292.95
+frozen netlist, LANES = 2       19,239          341.98 x 256.50  344.14 x 258.66
 ==============================  ==============  ===============  ===============
 
 The first synthesis gave 220,171 cells, nearly three times the planned

@@ -641,3 +641,13 @@ placement, with a lockup latch wherever a chain passes from one clock-gate
 domain or tree branch to another. ASAP7's scan flop has only an inverted
 output, so every chain inverts at every flop, and the shift test allows for
 it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f137b9d`` (LANES = 2), after the first whole
+sign-off run and two rounds of timing fixes from the placed and routed
+reports. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit gives that reason. The outline was
+fixed on the frozen netlist: a core of 341.982 x 256.500 um and a die of
+344.142 x 258.660 um (0.0890 mm2), as :doc:`floorplan` derives it.

@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is the placed
-design at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV
-derates and the locked uncertainties, as ``flow/report_modes.tcl`` reports it
-(func, capture and bist time the same core clock and agree). No run has
-reached the clock tree or routing yet, so overflow is the placer's final
-density overflow and there is no DRC count. Area is the synthesized cell area
+Each row is one run of the flow that decided something. Timing is at the slow
+corner with scan flops, clock gates, 5% OCV derates and the locked
+uncertainties, as ``flow/report_modes.tcl`` reports it (func, capture and bist
+time the same core clock and agree): with ideal clocks for placed runs, with
+the built tree and extracted parasitics for routed ones, whose hold is the
+worst over every mode at both corners. Overflow is the placer's final density
+overflow for placed runs and the global router's track overflow for routed
+ones; DRC is the router's count after fill. Area is the synthesized cell area
 without the 35,155 um2 of macros.
 
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
@@ -20,19 +22,36 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 3      ``57fabd1``   4      placement   197,038   -291.4     -508.4        +19.8   0.099     not routed      62,864
 4      ``0034199``   2      placement   132,862   -649.5     -385.5        +18.7   0.098     not routed      53,814
 5      ``7638034``   2      placement   109,285   -247.3     -245.7        -5.2    0.099     not routed      51,745
+6      ``4488b30``   2      ECO         107,350   -54.3      -3.58         -2.2    424 on    0               51,410
+                                                                                     415 edges
+7      ``885c1d3``   2      ECO         107,845   -27.8      -1.79         +6.0    265 on    0               51,500
+                                                                                     260 edges
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
-:doc:`clock_gating`.
+:doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`.
 
 Equivalence
 -----------
 
-The equivalence checker ran on the synthesized netlist at LANES = 2 (commit
-``57e74b8``, with the job's input list corrected in the next commit) and
-ended after 540 s without an answer (exit 2): it found no relation for 518
-registers and asked for the reset to be named. A second try (commit
-``bd964ca``) named ``rst_n`` and ``trst_n`` as resets and ran out of its
-1,800 s budget without an answer. At 133,000 cells the next try should take
-the design unit by unit. The check is left out of ``make ci`` until it
-decides, and stands in ``signoff/pending``.
+The first tries ran on the flow's flat synthesized netlist at LANES = 2. At
+commit ``57e74b8`` the checker ended after 540 s without an answer (exit 2),
+with no relation for 518 registers until the reset was named. At commit
+``bd964ca``, with ``rst_n`` and ``trst_n`` named, it ran out of its 1,800 s
+budget. With clock gating (commit ``7638034``) four more tries on the flat
+netlist ended the same way: free registers with the clock-gate hints ran out
+of 900 s with 128,012 compare points open, paired registers failed to pair
+beside the gates' latches (twice), and a try with the RTL's x as don't-care ran
+out of 1,203 s.
+
+A second synthesis now keeps the 19 units of the top as modules, and the
+check runs one job for each unit and parameter set and one for the top with
+the units as boxes (``make equivalence``, commit ``d3872ce``). On commit
+``84c8718`` all 21 jobs were proved in 2 min 27 s; a copy of the netlist with
+one gate of the clear unit changed failed that unit's job. On the frozen RTL
+(commit ``108b086``) 19 jobs are proved and both lane jobs end undecided after
+their 595 s budget (exit 2): the match test's rows now go through 3:2
+compressors, which the checker does not pair with the reference's adders in
+that time. The flow's own flat netlist stays unproved, and the row stands in
+``signoff/pending``; ``make ci`` runs the check and lets it pass only while
+that row stands.
