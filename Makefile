@@ -124,6 +124,9 @@ $(FLOW)/eco/sfu.odb: $(FLOW)/eco/inputs.md5
 	from=droute; for mode in $(ECO_MODES); do \
 	    ECO_FROM=$$from MODE=$$mode $(call layout,flow/eco.tcl,$(FLOW)/eco/eco_$$mode.log) || exit 1; from=eco; \
 	done
+	@# the final layout must leave the router's own check with nothing
+	@grep -h '^eco: .* router violations' $(FLOW)/eco/eco_*.log | tail -1 | grep -q '^eco: 0 router violations' \
+	    || { echo "FAIL eco: router violations left"; exit 1; }
 	$(call report_timing,eco)
 
 # the final layout: sign-off reads eco/sfu.def, eco/sfu.v and gds/sfu.gds
@@ -199,10 +202,11 @@ bench:
 early: $(FLOW)/place/sfu.odb
 	$(SIGNOFF) --early $(FLOW)/place/sfu.def --out build/signoff/early
 
-# sign-off's macro, grid, routing and slack checks on the routed design (placement is in the
-# early run); a miss passes only while signoff/pending lists it
+# sign-off's macro, grid and slack checks on the routed design (placement is in the early run,
+# and the eco stage fails on any router violation); a miss passes only while signoff/pending
+# lists it
 layout-signoff: $(FLOW)/gds/sfu.gds
-	$(SIGNOFF) --only macros,grid,routing,slack --out build/signoff/layout
+	$(SIGNOFF) --only macros,grid,slack --out build/signoff/layout
 
 # the short gate-level runs on the final netlist
 gatesim-ci:

@@ -17,15 +17,13 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 1      before        4      synthesis   229,114   -294 est.  --            --      --        --              67,134
        ``8ac3957``
 2      ``8ac3957``   1-3    synthesis   104,587   --         --            --      --        --              49,492 / 53,758
-       to                                133,060                                                            / 58,216
+       to                                133,060                                                             / 58,216
        ``4c1b2e3``                       164,468
 3      ``57fabd1``   4      placement   197,038   -291.4     -508.4        +19.8   0.099     not routed      62,864
 4      ``0034199``   2      placement   132,862   -649.5     -385.5        +18.7   0.098     not routed      53,814
 5      ``7638034``   2      placement   109,285   -247.3     -245.7        -5.2    0.099     not routed      51,745
-6      ``4488b30``   2      ECO         107,350   -54.3      -3.58         -2.2    424 on    0               51,410
-                                                                                     415 edges
-7      ``885c1d3``   2      ECO         107,845   -27.8      -1.79         +6.0    265 on    0               51,500
-                                                                                     260 edges
+6      ``4488b30``   2      ECO         107,350   -54.3      -3.58         -2.2    424       0               51,410
+7      ``885c1d3``   2      ECO         107,845   -27.8      -1.79         +6.0    265       0               51,500
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
