@@ -1,5 +1,7 @@
 include = ["signoff/sfu.limits.toml", "signoff/sfu.power.toml"]
 design = "design.json"
+# 148,000 placed cells: the layout checks need about three times the default time-outs
+patience = 3
 
 [files]
 synth = "build/flow/synth/sfu.v"
