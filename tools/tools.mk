@@ -9,9 +9,11 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(THREADS) $(2)
 # synthesis with the units kept, for the equivalence check: $(call synthesize_units,OUT_DIR,RTL_FILES)
 synthesize_units = $(SYNTHESIS_TOOL) tools/synth_units.tcl $(1) $(THREADS) $(2)
 
-# layout: $(call layout,SCRIPT,LOG); the scripts use OpenROAD's commands
+# layout: $(call layout,SCRIPT,LOG); the scripts use OpenROAD's commands, and
+# LAYOUT_SETTINGS names the tool's own settings that each stage reads after its database
 LAYOUT_TOOL := laypnr
-layout = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+layout = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # scripts that read a DEF: pictures and the floorplan check; $(call open_layout,SCRIPT,LOG)
 OPEN_LAYOUT_TOOL := openroad
