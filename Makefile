@@ -10,14 +10,14 @@ FLOW ?= build/flow
 export FLOW_BUILD := $(abspath $(FLOW))
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl flow/common.tcl
+SETTINGS := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 
 .PHONY: ci bench early equivalence all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
-.PHONY: loop-report ci-checks ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization check-reset
+.PHONY: views loop-report ci-checks ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization check-reset
 .DELETE_ON_ERROR:
 
-all: place picture check-floorplan gds routed-picture loop-report
+all: place picture check-floorplan gds views routed-picture loop-report
 
 # A stage reruns when the content of its inputs changes: each stamp holds their sums and
 # is rewritten only when those differ.
@@ -113,10 +113,9 @@ $(FLOW)/droute/sfu.odb: $(FLOW)/droute/inputs.md5
 	$(call layout,flow/droute.tcl,$(FLOW)/droute/droute.log)
 	$(call report_timing,droute)
 
-# ECO rounds on the routed design, one for each mode named, each from the last. Shift is
-# left out: its hold repair pads functional port paths that shift times against test_clk,
-# and so breaks setup in the at-speed modes.
-ECO_MODES := func
+# ECO rounds on the routed design, one for each mode named, each from the last. The shift
+# round repairs the hold of the chains alone (see flow/eco.tcl).
+ECO_MODES := func shift
 eco: $(FLOW)/eco/sfu.odb
 $(FLOW)/eco/inputs.md5: flow/eco.tcl flow/report_modes.tcl $(SETTINGS) $(SDC) $(FLOW)/droute/sfu.odb FORCE
 	@mkdir -p $(@D); $(stamp)
@@ -134,6 +133,18 @@ gds: $(FLOW)/gds/sfu.gds
 $(FLOW)/gds/sfu.gds: flow/gds_merge.py flow/settings.tcl $(FLOW)/eco/sfu.odb
 	@mkdir -p $(@D)
 	$(call merge_stream,flow/gds_merge.py,eco,$(FLOW)/gds/gds.log)
+
+# hand-off views for chip integration: abstract, a timing view for each corner from a session
+# of its own, constraints, netlist, parasitics and GDS
+VIEWS := $(FLOW)/views
+views: $(VIEWS)/sfu.lef
+$(VIEWS)/sfu.lef: flow/views.tcl $(SETTINGS) $(SDC) $(FLOW)/eco/sfu.odb $(FLOW)/gds/sfu.gds
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	    CORNER=$$corner $(call layout,flow/views.tcl,$(VIEWS)/views_$$corner.log) > /dev/null || exit 1; \
+	done
+	cp $(FLOW)/eco/sfu.v $(FLOW)/eco/sfu.spef $(FLOW)/gds/sfu.gds $(VIEWS)/
+	@ls $(VIEWS)
 
 routed-picture: $(FLOW)/routed.png
 $(FLOW)/routed.png: flow/picture.tcl $(FLOW)/eco/sfu.odb
@@ -195,7 +206,7 @@ equivalence: $(EQUIV_NETLIST)
 	$(call prove_equal,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV)/check,$(RTL))
 
 # sign-off checks that need only the sources, then the constraints and taps on the placed DEF
-SIGNOFF := signoff run signoff/sfu.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/sfu.toml -D flow=$(FLOW) -j $(THREADS)
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 

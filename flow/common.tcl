@@ -47,6 +47,11 @@ proc load_stage {stage {mode func} {corners slow}} {
     # The platform gives M8 and M9 no resistance, which stops a drop analysis of the grid.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # settings of the layout tool's own, where the make include names them
+    if {[info exists ::env(LAYOUT_SETTINGS)]} {
+        source $::env(LAYOUT_SETTINGS)
+    }
 }
 
 proc save_stage {stage} {

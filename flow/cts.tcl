@@ -10,6 +10,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# faster gates on the clock path
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_root_cells $name]} {
+        set faster [dict get $clock_root_cells $name]
+    } elseif {[dict exists $clock_gate_cells $master]} {
+        set faster [dict get $clock_gate_cells $master]
+    } else {
+        continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $faster]
+    $inst setDoNotTouch $kept
+    incr swapped
+}
+puts "clock tree: $swapped gates on the clock path resized"
+
 # SRAM clock pins off the tree
 #
 # The tree builder gives the macros a tree of their own and clocks them well ahead of the

@@ -41,8 +41,18 @@ set before [net_signatures]
 set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "shift"} {
+    # Shift times the functional ports against test_clk. Their hold is left to the at-speed
+    # modes here, as padding them would cost setup there, and only the chains are repaired.
+    set functional_ports [get_ports -regexp {(meas|win|mm|evt)_.*}]
+    set_false_path -hold -from $functional_ports
+    set_false_path -hold -to $functional_ports
+    repair_timing -hold -hold_margin $hold_margin
+} else {
+    repair_design -slew_margin 5
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 
 # Wires of every net whose pins changed or moved are routed anew.

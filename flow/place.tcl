@@ -11,6 +11,9 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 
+# every switching port gets a buffer of its own
+buffer_ports
+
 # Repair leaves nets under case analysis unbuffered, so scan_en is freed for it and gets its
 # buffer tree, then held again for timing.
 unset_case_analysis [get_ports scan_en]

@@ -76,14 +76,24 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # placement
 set place_density 0.70
 
-# clock tree: large LVT buffers, clock wires priced as M5, skew kept under the 60 ps limit
+# clock tree: SLVT buffers, clock wires priced as M5, skew kept under the 60 ps limit
 # with room for routing
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 25
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Cells that the netlist puts on the clock path get faster ones before the tree: the
+# controller's gate and OR at the root took 64 ps and the nested gates 30 to 37 ps each.
+set clock_gate_cells {
+    ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_SL
+    ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL
+}
+set clock_root_cells {
+    u_occ.u_root_or OR2x6_ASAP7_75t_SL
+}
 
 # hold repair aims a little past zero at both corners
 set hold_margin 5

@@ -3,10 +3,14 @@ design = "design.json"
 # 148,000 placed cells: the layout checks need about three times the default time-outs
 patience = 3
 
+[vars]
+# the flow's results; -D flow=build/NAME reads a second copy (make FLOW=build/NAME)
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/sfu.v"
-def = "build/flow/eco/sfu.def"
-gds = "build/flow/gds/sfu.gds"
+synth = "$flow/synth/sfu.v"
+def = "$flow/eco/sfu.def"
+gds = "$flow/gds/sfu.gds"
 
 # the first mode is the main one
 [[mode]]
@@ -33,17 +37,17 @@ sdc = ["constraints/sfu_bist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sfu_fault_pkg.sv", "macros/fakeram_256x128.sv"]
-lib = "build/flow/lib/fakeram_256x128.lib"
+lib = "$flow/lib/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/sfu_fault_pkg.sv", "macros/fakeram7_64x256.sv"]
-lib = "build/flow/lib/fakeram7_64x256.lib"
+lib = "$flow/lib/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/sfu_fault_pkg.sv", "macros/fakeregfile_64x64.sv"]
-lib = "build/flow/lib/fakeregfile_64x64.lib"
+lib = "$flow/lib/fakeregfile_64x64.lib"
 
 # In shift the clock controller's own registers still run on clk, so the shift
 # constraints define it, and the functional ports keep their budgets there.
