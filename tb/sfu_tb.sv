@@ -61,6 +61,34 @@ module sfu_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // The resets and test-mode pins are set through an event for the same reason. In the netlist,
+  // gates behind rst_n and test_mode that only a class write had changed kept their old outputs
+  // until one of their other inputs moved.
+  logic rst_n_drive;
+  logic trst_n_drive;
+  logic test_mode_drive;
+  logic scan_en_drive;
+  event pins_set;
+
+  initial begin
+    rst_n_drive = 1'b0;
+    trst_n_drive = 1'b0;
+    test_mode_drive = 1'b0;
+    scan_en_drive = 1'b0;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  always @(pins_set) begin
+    rst_n = rst_n_drive;
+    trst_n = trst_n_drive;
+    test_mode = test_mode_drive;
+    scan_en = scan_en_drive;
+  end
+
   sfu dut (.*);
 
   // run control
@@ -126,6 +154,20 @@ module sfu_tb;
       test_clk = 1'b0;
     end
   endtask
+
+  // The reset synchronizer and the port registers have no asynchronous clear, so the outputs keep
+  // their power-up state until the first reset has acted. The monitors judge them only from the
+  // edge after rst_n has been sampled low for its minimum length and then high.
+  localparam int RESET_MIN_CYCLES = 4;
+  int reset_low_edges;
+  bit outputs_defined;
+
+  always @(posedge clk) begin : reset_watch
+    if (!rst_n)
+      reset_low_edges <= reset_low_edges + 1;
+    else if (reset_low_edges >= RESET_MIN_CYCLES)
+      outputs_defined <= 1'b1;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -303,13 +345,15 @@ module sfu_tb;
   endfunction
 
   always @(posedge clk) begin : event_monitor
-    if (evt_check_hold && evt_was_stalled && (!evt_valid || evt_data != evt_held))
-      fail($sformatf("event withdrawn or changed before it was taken (%h, then valid %0d data %h)", evt_held,
-                     evt_valid, evt_data));
-    evt_was_stalled = evt_valid && !evt_ready;
-    evt_held = evt_data;
-    if (evt_valid && evt_ready)
-      handle_event(evt_data);
+    if (outputs_defined) begin
+      if (evt_check_hold && evt_was_stalled && (!evt_valid || evt_data != evt_held))
+        fail($sformatf("event withdrawn or changed before it was taken (%h, then valid %0d data %h)", evt_held,
+                       evt_valid, evt_data));
+      evt_was_stalled = evt_valid && !evt_ready;
+      evt_held = evt_data;
+      if (evt_valid && evt_ready)
+        handle_event(evt_data);
+    end
     evt_ready <= !evt_block && ($urandom_range(99) < evt_ready_pct);
   end
 
@@ -358,16 +402,18 @@ module sfu_tb;
   endfunction
 
   always @(posedge clk) begin : mm_driver
-    if (mm_check_hold && mm_was_stalled && (!mm_rsp_valid || {mm_rsp_status, mm_rsp_index, mm_rsp_data} != mm_held))
-      fail("map-manager response withdrawn or changed before it was taken");
-    mm_was_stalled = mm_rsp_valid && !mm_rsp_ready;
-    mm_held = {mm_rsp_status, mm_rsp_index, mm_rsp_data};
+    if (outputs_defined) begin
+      if (mm_check_hold && mm_was_stalled && (!mm_rsp_valid || {mm_rsp_status, mm_rsp_index, mm_rsp_data} != mm_held))
+        fail("map-manager response withdrawn or changed before it was taken");
+      mm_was_stalled = mm_rsp_valid && !mm_rsp_ready;
+      mm_held = {mm_rsp_status, mm_rsp_index, mm_rsp_data};
+    end
 
     if (mm_req_valid && mm_req_ready) begin
       mm_out.push_back(mm_cur);
       mm_busy = 0;
     end
-    if (mm_rsp_valid && mm_rsp_ready) begin
+    if (outputs_defined && mm_rsp_valid && mm_rsp_ready) begin
       if (mm_out.size() == 0)
         fail("map-manager response without a request");
       else
@@ -458,6 +504,27 @@ module sfu_tb;
   // procedures of the runs
 
   class bench_control;
+
+    // pins behind pins_set
+    function void set_rst_n(input bit value);
+      rst_n_drive = value;
+      ->pins_set;
+    endfunction
+
+    function void set_trst_n(input bit value);
+      trst_n_drive = value;
+      ->pins_set;
+    endfunction
+
+    function void set_test_mode(input bit value);
+      test_mode_drive = value;
+      ->pins_set;
+    endfunction
+
+    function void set_scan_en(input bit value);
+      scan_en_drive = value;
+      ->pins_set;
+    endfunction
 
     // generator state, both streams
     int tile_length;
@@ -1000,12 +1067,12 @@ module sfu_tb;
     endtask
 
     task power_up();
-      rst_n = 0;
-      trst_n = 0;
+      set_rst_n(0);
+      set_trst_n(0);
       repeat (8) @(posedge clk);
       #(clk_period * 0.3);
-      trst_n = 1;
-      rst_n = 1;
+      set_trst_n(1);
+      set_rst_n(1);
       engine_restart();
       wait_readies("power-up", 600);
       evt_ready_pct = 100;
@@ -1025,7 +1092,7 @@ module sfu_tb;
       evt_check_hold = 0;
       mm_check_hold = 0;
       #(clk_period * ($urandom_range(5, 95) / 100.0));
-      rst_n = 0;
+      set_rst_n(0);
       fork
         begin
           repeat (3) @(posedge clk);
@@ -1033,7 +1100,7 @@ module sfu_tb;
         end
       join_none
       #(clk_period * length);
-      rst_n = 1;
+      set_rst_n(1);
       for (edge_count = 1; edge_count <= 300; edge_count++) begin
         @(posedge clk);
         if (edge_count == 200 && first_access) begin
@@ -1849,9 +1916,9 @@ module sfu_tb;
       tap_dr_to_update(1, 256'd1, unused);
       repeat (k) @(posedge clk);
       #(clk_period * 0.4);
-      rst_n = 0;
+      set_rst_n(0);
       #(clk_period * 4);
-      rst_n = 1;
+      set_rst_n(1);
       engine_restart();
       repeat (400) begin
         @(posedge clk);
@@ -1883,12 +1950,12 @@ module sfu_tb;
       tap_pause = 1;
 
       case_begin("reset-min-together", "rst_n for 4 clk cycles and trst_n for one tck period together, from power-up");
-      rst_n = 0;
-      trst_n = 0;
+      set_rst_n(0);
+      set_trst_n(0);
       #(clk_period * 4);
-      rst_n = 1;
+      set_rst_n(1);
       #(tck_period - clk_period * 4);
-      trst_n = 1;
+      set_trst_n(1);
       engine_restart();
       wait_readies("power-up", 600);
       tap_clock(0, 0, unused);
@@ -1919,9 +1986,9 @@ module sfu_tb;
       pump_start(GEN_MIXED, 8);
       repeat (200) @(posedge clk);
       #(tck_period * 0.37);
-      trst_n = 0;
+      set_trst_n(0);
       #(tck_period);
-      trst_n = 1;
+      set_trst_n(1);
       tap_clock(0, 0, unused);
       tap_dr(32, '0, out);
       if (out[31:0] != IDCODE)
@@ -1944,9 +2011,9 @@ module sfu_tb;
           end
           1: begin
             #(tck_period * $urandom_range(0, 99) / 100.0);
-            trst_n = 0;
+            set_trst_n(0);
             #(tck_period);
-            trst_n = 1;
+            set_trst_n(1);
             repeat (100) @(posedge clk);
             pump_halt();
           end
@@ -1956,9 +2023,9 @@ module sfu_tb;
               core_reset(4, 0, "minimum rst_n with trst_n");
               begin
                 #(clk_period * $urandom_range(0, 3));
-                trst_n = 0;
+                set_trst_n(0);
                 #(tck_period);
-                trst_n = 1;
+                set_trst_n(1);
               end
             join
           end
@@ -1992,9 +2059,9 @@ module sfu_tb;
       tap_check_en = 1;
 
       case_begin("tap-idcode", "IDCODE after trst_n and after Test-Logic-Reset through TMS");
-      trst_n = 0;
+      set_trst_n(0);
       #(tck_period * 1.3);
-      trst_n = 1;
+      set_trst_n(1);
       tap_clock(0, 0, unused);
       tap_dr(32, '0, out);
       if (out[31:0] != IDCODE)
@@ -2063,9 +2130,9 @@ module sfu_tb;
       tap_clock(0, 1, unused);
       @(negedge tck);
       #(tck_period * 0.1);
-      trst_n = 0;
+      set_trst_n(0);
       #(tck_period);
-      trst_n = 1;
+      set_trst_n(1);
       tap_clock(0, 0, unused);
       tap_dr(32, '0, out);
       if (out[31:0] != IDCODE)
@@ -2308,12 +2375,12 @@ module sfu_tb;
       if (!readies_low())
         fail("readies high during BIST");
       #(tck_period * 0.3);
-      trst_n = 0;
+      set_trst_n(0);
       start = cycle;
       fork
         begin
           #(tck_period);
-          trst_n = 1;
+          set_trst_n(1);
         end
         begin
           flush_streams();
@@ -2486,10 +2553,10 @@ module sfu_tb;
     // one capture: scan_en high with test_clk still, then low; the controller gives two clk pulses
     task capture_sequence();
       @(negedge clk);
-      scan_en = 1;
+      set_scan_en(1);
       repeat (4) @(posedge clk);
       @(negedge clk);
-      scan_en = 0;
+      set_scan_en(0);
       repeat (16) @(posedge clk);
     endtask
 
@@ -2501,19 +2568,19 @@ module sfu_tb;
       power_up();
       case_begin("review-6", "capture gives exactly two pulses with test_clk held still: readies after 129 sequences");
       @(negedge clk);
-      rst_n = 0;
-      test_mode = 1;
-      scan_en = 1;
+      set_rst_n(0);
+      set_test_mode(1);
+      set_scan_en(1);
       repeat (3) capture_sequence();
       @(negedge clk);
-      scan_en = 1;
+      set_scan_en(1);
       repeat (2) @(posedge clk);
-      rst_n = 1;
+      set_rst_n(1);
       for (int s = 1; s <= 129; s++) begin
         capture_sequence();
         if (s == 60) begin
           @(negedge clk);
-          scan_en = 1;
+          set_scan_en(1);
           repeat (150) begin
             @(posedge clk);
             if (!readies_low())
@@ -2534,17 +2601,17 @@ module sfu_tb;
       if (changed)
         fail("readies moved during shift with test_clk held still");
       @(negedge clk);
-      rst_n = 0;
+      set_rst_n(0);
       repeat (3) capture_sequence();
       @(negedge clk);
-      scan_en = 1;
+      set_scan_en(1);
       repeat (2) @(posedge clk);
-      rst_n = 1;
+      set_rst_n(1);
       repeat (100) capture_sequence();
       if (!readies_low())
         fail("readies high after 100 capture sequences");
       @(negedge clk);
-      scan_en = 1;
+      set_scan_en(1);
       repeat (4) @(posedge clk);
       rose = 0;
       test_clk_running = 1;
@@ -2559,12 +2626,12 @@ module sfu_tb;
       case_end();
 
       @(negedge clk);
-      scan_en = 0;
-      rst_n = 0;
+      set_scan_en(0);
+      set_rst_n(0);
       repeat (4) @(posedge clk);
-      test_mode = 0;
+      set_test_mode(0);
       repeat (4) @(posedge clk);
-      rst_n = 1;
+      set_rst_n(1);
       engine_restart();
       wait_readies("functional mode after capture", 600);
       traffic_check("after test mode");
@@ -2577,13 +2644,12 @@ module sfu_tb;
       clk = 1'b0;
       tck = 1'b0;
       test_clk = 1'b0;
-      rst_n = 1'b0;
-      trst_n = 1'b0;
+      set_rst_n(1'b0);
+      set_trst_n(1'b0);
       tms_drive = 1'b1;
       tdi_drive = 1'b0;
-      test_mode = 1'b0;
-      scan_en = 1'b0;
-      scan_in = '0;
+      set_test_mode(1'b0);
+      set_scan_en(1'b0);
 
       clk_running = 1;
       tck_running = 0;
@@ -2681,6 +2747,8 @@ module sfu_tb;
     mm_rsp_ready = 1'b0;
     evt_ready = 1'b0;
     cycle = 0;
+    reset_low_edges = 0;
+    outputs_defined = 1'b0;
     tap_state = TLR;
     control = new();
     control.init_all();
@@ -2757,6 +2825,8 @@ module sfu_tb;
     repeat (20) @(posedge clk);
     while (model.errors.size() > 0)
       fail(model.errors.pop_front());
+    if (!outputs_defined)
+      fail($sformatf("rst_n was never low for %0d cycles, so no event or response was judged", RESET_MIN_CYCLES));
     $display("NOTE %s: %0d cycles, %0d pixels, %0d events, %0d map-manager responses", test_name, cycle,
              meas_pixels_accepted, events_seen, mm_responses);
     $display("FIGURE cycles %0d", cycle);
