@@ -157,16 +157,23 @@ module sfu_tb;
 
   // The reset synchronizer and the port registers have no asynchronous clear, so the outputs keep
   // their power-up state until the first reset has acted. The monitors judge them only from the
-  // edge after rst_n has been sampled low for its minimum length and then high.
+  // edge after rst_n has been sampled low for its minimum length and then high. Scan shift loads
+  // every register with chain data, so test mode disarms them until the next such reset.
   localparam int RESET_MIN_CYCLES = 4;
   int reset_low_edges;
   bit outputs_defined;
 
   always @(posedge clk) begin : reset_watch
-    if (!rst_n)
+    if (test_mode) begin
+      reset_low_edges <= 0;
+      outputs_defined <= 1'b0;
+    end else if (!rst_n) begin
       reset_low_edges <= reset_low_edges + 1;
-    else if (reset_low_edges >= RESET_MIN_CYCLES)
-      outputs_defined <= 1'b1;
+    end else begin
+      if (reset_low_edges >= RESET_MIN_CYCLES)
+        outputs_defined <= 1'b1;
+      reset_low_edges <= 0;
+    end
   end
 
   always @(posedge clk) begin
