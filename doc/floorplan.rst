@@ -172,6 +172,13 @@ at LANES = 4 (core 387.72 x 290.79 um) gives *L* = 619 um and about 397 ps,
 17 ps over the limit, so the design must shrink or the trunk must be faster
 than 0.45 ps/um.
 
+The built tree does not follow this budget yet. The tree builder makes a
+binary tree of 15 to 18 buffer levels and puts the gates below its levels
+rather than at its taps. With SLVT buffers and faster gates on the clock path
+the final layout reads 481 ps of insertion at SS (run 8 in ``runs/``), 101 ps
+over the limit. Meeting the budget needs a trunk of our own with few levels,
+as planned here.
+
 Clock gates sit at the taps of the tree, where each replaces a buffer level
 rather than adding one, so gating costs nothing beyond the last-stage 60 ps.
 Skew over all sinks, macros included, is at most 60 ps. In shift the same

@@ -3,7 +3,13 @@ Integration notes
 
 These notes are for the chip team that places ``sfu`` in the mapping
 processor. The block is flat, with 25 SRAM macros inside, and is delivered as
-GDS, a netlist, LEF, Liberty, SPEF and an SDC for each mode.
+GDS, a netlist, LEF, Liberty, SPEF and an SDC for each mode. ``make views``
+writes them to ``build/flow/views``: the abstract (``sfu.lef``), a timing view
+for the slow and the fast corner, each written in a session of its own
+(``sfu_slow.lib``, ``sfu_fast.lib``), the functional constraints as the flow
+read them (``sfu_func.sdc``), the netlist, the extracted parasitics and the
+GDS. The constraints of the four modes are in ``constraints/``. The timing
+views leave out the driving cell of the inputs, since the chip drives them.
 
 Clocks
 ------
@@ -12,8 +18,10 @@ Clocks
 spine ends beside the clock generator. The pin lies within 10 um of the
 corner and ``test_clk`` beside it. The block's own tree starts at the on-chip
 clock controller next to the pins, and its insertion delay from the ``clk``
-pin is at most 380 ps at the slow corner, to balance with the neighbouring
-blocks.
+pin is specified at most 380 ps at the slow corner, to balance with the
+neighbouring blocks. The present layout misses that: 481 ps at SS and 317 ps
+at FF (run 8 in ``runs/``), and the chip tree must allow for it until the
+block's tree is rebuilt.
 
 ``tck`` is asynchronous to ``clk``. All crossings between them inside the
 block are synchronized, so the two need no relation at the top.

@@ -25,6 +25,13 @@ rst_n     in     1      core reset, active low, sampled by a two-flop
                         synchronizer, at least 4 cycles long
 ========  =====  =====  ==========================================================
 
+The synchronizer and the port registers have no asynchronous clear, so every
+output is undefined from power-up until ``rst_n`` has been low for four
+``clk`` cycles. Scan shift loads every register with chain data, so the
+outputs are undefined again after test mode until the next such reset. The
+testbench's port monitors start on the first edge after that reset is
+released.
+
 Measurement stream (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -24,10 +24,12 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 5      ``7638034``   2      placement   109,285   -247.3     -245.7        -5.2    0.099     not routed      51,745
 6      ``4488b30``   2      ECO         107,350   -54.3      -3.58         -2.2    424       0               51,410
 7      ``885c1d3``   2      ECO         107,845   -27.8      -1.79         +6.0    265       0               51,500
+8      ``90f6e53``   2      ECO         107,845   +4.9       0             +3.4    222       0               51,500
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
-:doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`.
+:doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`,
+:doc:`tree_and_repair`.
 
 Equivalence
 -----------
