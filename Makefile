@@ -20,8 +20,9 @@ SETTINGS := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 all: place picture check-floorplan gds views routed-picture loop-report
 
 # A stage reruns when the content of its inputs changes: each stamp holds their sums and
-# is rewritten only when those differ.
-stamp = md5sum $(filter-out FORCE,$^) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# is rewritten only when those differ. The sums go to a file of the shell's own, since the
+# sub-makes of the CI target may refresh one stamp side by side.
+stamp = md5sum $(filter-out FORCE,$^) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 # SRAM timing views without power groups, for synthesis, layout and sign-off
 MACRO_LIBS := $(FLOW)/lib/fakeram_256x128.lib $(FLOW)/lib/fakeram7_64x256.lib $(FLOW)/lib/fakeregfile_64x64.lib
