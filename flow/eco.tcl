@@ -49,7 +49,18 @@ if {$mode eq "shift"} {
     set_false_path -hold -to $functional_ports
     repair_timing -hold -hold_margin $hold_margin
 } else {
+    # Repair leaves nets under case analysis alone, while sign-off judges the slew of the scan
+    # enable and test mode trees in every mode, so both are freed for the electrical repair
+    # and held again at this mode's values for timing.
+    set held_pins {scan_en 0 test_mode 0}
+    if {$mode eq "capture"} {
+        set held_pins {scan_en 0 test_mode 1}
+    }
+    unset_case_analysis [get_ports [dict keys $held_pins]]
     repair_design -slew_margin 5
+    dict for {port value} $held_pins {
+        set_case_analysis $value [get_ports $port]
+    }
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
 }

@@ -9,9 +9,10 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps sit on a 50 um checkerboard centred on the die. Every bump column has one VDD and one
-# VSS strap on M9 within the 16 um pad, so each pad lands on a strap of its own net whichever
-# way the checkerboard falls.
+# Bumps sit on a 50 um checkerboard centred on the die. Every bump column has two VDD and two
+# VSS straps on M9, alternating, within the 16 um pad, so each pad lands on straps of its own
+# net whichever way the checkerboard falls. M9 is at most 2 um wide by the kit's rules, so the
+# straps are 1.8 um wide with 2 um between them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -25,9 +26,12 @@ set rows [expr {int(($die_height - $bump_size) / $bump_pitch) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
-set pad_strap_width 6.0
+set pad_strap_width 1.8
 set pad_strap_gap 2.0
-set strap_centre [expr {($pad_strap_width + $pad_strap_gap) / 2}]
+set strap_pitch [expr {$pad_strap_width + $pad_strap_gap}]
+# centres of the four straps from the bump centre, west to east: VDD VSS VDD VSS
+set strap_centres [list [expr {-1.5 * $strap_pitch}] [expr {-0.5 * $strap_pitch}] \
+    [expr {0.5 * $strap_pitch}] [expr {1.5 * $strap_pitch}]]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
@@ -45,10 +49,12 @@ set strap_offset [expr {fmod($first_y - $core_bottom, $bump_pitch / 4)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 8 - 1.6}] \
     -pitch [expr {$bump_pitch / 4}] -offset $strap_offset
 
-# M9 pairs under every bump column
-set strap_offset [expr {fmod($first_x - $strap_centre - $core_left, $bump_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width $pad_strap_width -spacing $pad_strap_gap \
-    -pitch $bump_pitch -offset $strap_offset
+# two M9 pairs under every bump column; a stripe's offset is its first strap's centre
+foreach pair {0 2} {
+    set strap_offset [expr {fmod($first_x + [lindex $strap_centres $pair] - $core_left, $bump_pitch)}]
+    add_pdn_stripe -grid core -layer M9 -width $pad_strap_width -spacing $pad_strap_gap \
+        -pitch $bump_pitch -offset $strap_offset
+}
 
 # The via arrays between M6 and M9 need wider cut pitches than pdngen picks, or the cut
 # spacing rules of V6 to V8 fail.
@@ -65,16 +71,19 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Feed points for the sign-off drop analysis: three on the strap of its own net under
-# each pad, the VDD strap west of the bump centre and the VSS strap east of it.
+# Feed points for the sign-off drop analysis: three on each of the two straps of its own net
+# under each pad (VDD the first and third strap from the west, VSS the second and fourth).
 set feeds {VDD {} VSS {}}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        set x [expr {$first_x + $column * $bump_pitch + ($net eq "VDD" ? -$strap_centre : $strap_centre)}]
+        set straps [expr {$net eq "VDD" ? {0 2} : {1 3}}]
         set y [expr {$first_y + $row * $bump_pitch}]
-        foreach dy {-6.0 0.0 6.0} {
-            dict lappend feeds $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+        foreach strap $straps {
+            set x [expr {$first_x + $column * $bump_pitch + [lindex $strap_centres $strap]}]
+            foreach dy {-6.0 0.0 6.0} {
+                dict lappend feeds $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+            }
         }
     }
 }

@@ -57,7 +57,10 @@ set window_gap 1.0
 set bank_channel 14.0
 
 # routing
-set signal_layers M1-M7
+# The router's own wires start at M2: its M1 wires merge with the cells' M1 pins and leave
+# them wider than the V0 cuts beneath, which the kit's V0-to-M1 width rule forbids. Cells keep
+# their pins and wiring on M1, so signals stay on M1 to M7.
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # power grid: bumps on a 50 um checkerboard with 16 um pads on M9
