@@ -200,7 +200,13 @@ configuration beat and pixels          A configuration beat waits until every ea
                                        been written back or appended. It applies to every later
                                        pixel.
 event FIFO full                        The unit with an event waits: appends, culls, and then the
-                                       pixels behind them. No event is lost.
+                                       pixels behind them. No event is lost. A pixel that needs
+                                       no event still takes a free lane slot, so intake slows and
+                                       stops only once every slot holds a waiting append. At most
+                                       8 + 8 x LANES + 16 accepted pixels (40 at two lanes) then
+                                       owe an event: eight in the event FIFO, eight in each
+                                       lane's slots, and sixteen between the port and the lanes
+                                       or in the allocator.
 BIST select during traffic             The readies fall, what is in flight completes, and the
                                        macros are taken when the engine is quiet. Pixels on the
                                        ports wait.

@@ -1862,8 +1862,23 @@ module sfu_tb;
       read_back("map full", 80);
     endtask
 
+    // accepted pixels whose append or map-full event has not been seen
+    function int events_owed();
+      int owed;
+      owed = 0;
+      for (int seq = 0; seq < int'(meas_pixels_accepted - accepted_base); seq++)
+        if (model.px[seq].expect_append && !model.px[seq].got_append && !model.px[seq].got_full)
+          owed++;
+      return owed;
+    endfunction
+
     task test_backpressure();
+      // Room for pixels that owe an event: the event FIFO of eight, eight slots in each lane, and
+      // sixteen places from the port to the lanes (skid buffer, measurement FIFO, depth gate,
+      // dispatch) and in the allocator. All-unmatched traffic fills exactly this many.
+      localparam int OWED_LIMIT = 8 + 8 * LANES + 16;
       longint accepted;
+      int owed;
       power_up();
       fill_pool(4, "backpressure fill");
       case_begin("review-backpressure", "event backpressure: no event lost or repeated, traffic stalls and resumes");
@@ -1878,9 +1893,18 @@ module sfu_tb;
             evt_block = 1;
             repeat (500) @(posedge clk);
             accepted = meas_pixels_accepted;
-            if (cycle - last_pixel_cycle < 150)
-              fail($sformatf("traffic still taken %0d cycles before the end of a 500-cycle event block",
-                             cycle - last_pixel_cycle));
+
+            // A matched pixel needs no event and may still take a free lane slot, so intake slows
+            // down rather than stops, until every slot holds an unmatched pixel. What is bounded is
+            // the number of pixels taken that still owe an event.
+            owed = events_owed();
+            $display("NOTE backpressure: %0d pixels owe an event after a 500-cycle event block, last taken %0d cycles before its end",
+                     owed, cycle - last_pixel_cycle);
+            if (owed > OWED_LIMIT)
+              fail($sformatf("%0d pixels taken still owe an event at the end of a 500-cycle event block, the engine has room for %0d",
+                             owed, OWED_LIMIT));
+            if (!pumping || (meas_q.size() == 0 && !meas_busy))
+              fail("bench: the pixel source ran dry during the event block, so the stall was not tested");
             evt_block = 0;
             repeat (60) @(posedge clk);
             if (meas_pixels_accepted == accepted)
