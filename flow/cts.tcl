@@ -50,6 +50,99 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 
+# Clock gates by region
+#
+# Synthesis gives most register words a clock gate of their own, and the RTL gates whole
+# lanes, the window buffer and the BIST collars. Where a gate's loads lie far apart, the
+# tree behind it needs up to six levels of its own and the tree balances every other sink
+# to it. Each such gate gets a copy for every tile of its loads, placed at their centre,
+# with the same enable and test pins. Gates behind other gates go first, so that their
+# copies join the tiles of the gate above.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# a gate whose loads spread over more than 25 um gets a copy for each 25 um tile of them
+set tile [expr {round(25.0 * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string first u_occ. [$inst getName]] == 0} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set nested [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+        && [string first u_occ. [[$driver getInst] getName]] != 0}]
+    lappend gates [list $nested $inst]
+}
+set copy_nets {}
+set copies 0
+foreach entry [lsort -decreasing -integer -index 0 $gates] {
+    set gate [lindex $entry 1]
+    set net [output_net $gate]
+    if {$net eq ""} continue
+    set tiles {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend xs $x
+        lappend ys $y
+        dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" [list $iterm $x $y]
+    }
+    if {![llength $xs]} continue
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread <= $tile} continue
+
+    # the gate itself keeps the fullest tile
+    set order [lsort -decreasing -integer -index 1 [lmap key [dict keys $tiles] { list $key [llength [dict get $tiles $key]] }]]
+    set index 0
+    foreach tile_entry $order {
+        set members [dict get $tiles [lindex $tile_entry 0]]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+            $copy_net setSigType CLOCK
+            dict lappend copy_nets [$net getName] [$copy_net getName]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                set load [$iterm getInst]
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $copy_net
+                $load setDoNotTouch $kept
+            }
+            incr copies
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        $copy setDoNotTouch 0
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+        $copy setDoNotTouch 1
+        incr index
+    }
+}
+puts "clock tree: $copies copies of clock gates"
+detailed_placement
+
 # The clock controller's own registers count the capture pulses on the raw clock and feed
 # the enable of its gate, which sits at the root. Balanced with the core they would launch
 # some 500 ps after the gate samples, so they stay off the tree and on the clk net.
@@ -71,6 +164,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 
 foreach iterm $controller_pins {
     $iterm connect $raw_clock
+}
+
+# The root buffer at the port drives only the controller's gate. It took 32 ps, and the gate
+# is 12 ps slower on the port's own edge, so the buffer goes and the gate is fed directly.
+set controller_gate [$block findInst u_occ.u_clk_gate.u_icg]
+set gate_clock [$controller_gate findITerm CLK]
+set root_net [$gate_clock getNet]
+set root_buffer [[$root_net getFirstOutput] getInst]
+if {[regexp {^BUF} [[$root_buffer getMaster] getName]] && [llength [$root_net getITerms]] == 2} {
+    $controller_gate setDoNotTouch 0
+    $gate_clock disconnect
+    $gate_clock connect $raw_clock
+    $controller_gate setDoNotTouch 1
+    odb::dbInst_destroy $root_buffer
+    odb::dbNet_destroy $root_net
 }
 
 # Leaf buffers below a clock net: those that drive a register, found through the tree's
@@ -112,7 +220,13 @@ foreach entry $macro_clocks {
     }
     set best ""
     set best_distance inf
-    foreach leaf [leaf_drivers $net] {
+    set leaves [leaf_drivers $net]
+    if {[dict exists $copy_nets $name]} {
+        foreach copy_net [dict get $copy_nets $name] {
+            lappend leaves {*}[leaf_drivers [$block findNet $copy_net]]
+        }
+    }
+    foreach leaf $leaves {
         if {![regexp {^(BUF|INV)} [[$leaf getMaster] getName]]} continue
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
