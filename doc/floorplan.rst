@@ -198,7 +198,7 @@ with 18 VDD.
 ========  =================================  ===========  ===============
 layer     use                                width (um)   pitch (um)
 ========  =================================  ===========  ===============
-M9        VDD and VSS pair per bump column   6.0, 2 gap   50
+M9        two VDD and VSS pairs per column   1.8, 2 gap   50
 M8        VDD and VSS alternating            1.6          12.5
 M7        straps                             0.544        10.8
 M6        straps                             0.288        5.4
@@ -212,8 +212,16 @@ workload's own power, which is the figure sign-off checks. We give 1.2%
 (8.4 mV of a 0.7 V rail) to the spread from the pads through M9 and M8, 0.6%
 to M7 to M5, and 0.6% to the rails and the vias below.
 
+M9 may be at most 2 um wide, so each bump column has four straps,
+alternating VDD and VSS from the west, all within the 16 um pad. Whichever
+net a pad carries, two of the straps under it are its own.
+
 Sign-off feeds each rail at points on its straps under each pad, from the
 bump map that the power-grid script writes.
+
+The router's signal wires run on M2 to M7. M1 carries the cells' own pins
+and wiring, since a router wire on M1 merges with a pin above a V0 cut and
+breaks the rule that the cut and its M1 be of one width.
 
 The macros draw 16 x 3 + 8 x 2 + 1 = 65 mW, and the logic about 80 mW at
 the typical corner at the planned size, about 145 mW in all. That is about

@@ -25,11 +25,17 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 6      ``4488b30``   2      ECO         107,350   -54.3      -3.58         -2.2    424       0               51,410
 7      ``885c1d3``   2      ECO         107,845   -27.8      -1.79         +6.0    265       0               51,500
 8      ``90f6e53``   2      ECO         107,845   +4.9       0             +3.4    222       0               51,500
+9      ``0db100a``   2      ECO         107,845   +7.4       0             +7.6    252       0               51,500
+10     ``2114d6a``   2      ECO         107,845   +4.8       0             +8.0    236       0               51,500
+       (branch)
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
+
+Run 9 is the design of record. Run 10 changes only the clock tree stage, on
+the branch ``cts-copies``, and is not yet on main.
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`,
-:doc:`tree_and_repair`.
+:doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`.
 
 Equivalence
 -----------
