@@ -95,9 +95,40 @@ foreach centre [lsort -integer -index 0 [lsort -real -index 1 $centres]] {
     }
 }
 
+# A synchronizer's first stage may feed nothing but its second, so the second stage follows
+# it in the chain with no lockup latch between them, even across tree branches. The shift
+# round of the ECO repairs that hop's hold like any other.
+set second_stages {}
+foreach entry $order {
+    set name [[lindex $entry 1] getName]
+    if {![string match *.meta* [string map {\\ ""} $name]]} continue
+    set second [$block findInst [regsub {\.meta} $name {.q}]]
+    if {$second eq "NULL"} continue
+    dict set second_stages $name $second
+}
+dict for {name second} $second_stages {
+    set at [lsearch -exact -index 1 $order $second]
+    set entry [lindex $order $at]
+    set order [lreplace $order $at $at]
+    set first [lsearch -exact -index 1 $order [$block findInst $name]]
+    set order [linsert $order [expr {$first + 1}] $entry]
+}
+
 set flops [llength $order]
 set base [expr {$flops / $scan_chains}]
 set longer [expr {$flops % $scan_chains}]
+
+# Where a chain would end on a first stage, the flop before it moves to the next chain and
+# the second stage takes its place, so both chains keep their lengths.
+set end -1
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+    incr end [expr {$base + ($chain < $longer ? 1 : 0)}]
+    set last [lindex $order $end 1]
+    if {[dict exists $second_stages [$last getName]]} {
+        set order [lreplace $order [expr {$end - 1}] [expr {$end + 1}] \
+            [lindex $order $end] [lindex $order [expr {$end + 1}]] [lindex $order [expr {$end - 1}]]]
+    }
+}
 
 # Latch names go on from the highest left in the design, so a second run makes no clash.
 set latch_master [$db findMaster $lockup_latch]
@@ -114,18 +145,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A chain must not end on the first stage of a synchronizer.
-    set last [lindex $members end 1]
-    if {[string match *.meta* [string map {\\ ""} [$last getName]]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
-
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous_group ""
     set previous_flop ""
     foreach member $members {
         lassign $member group inst
-        if {$previous_group ne "" && $group ne $previous_group} {
+        set follows [expr {$previous_flop ne "" && [dict exists $second_stages [$previous_flop getName]]}]
+        if {$previous_group ne "" && $group ne $previous_group && !$follows} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latch_index"]
             set latch_net [odb::dbNet_create $block "scan_lockup_net_$latch_index"]
             [$latch findITerm D] connect $previous_net
