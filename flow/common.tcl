@@ -54,6 +54,18 @@ proc load_stage {stage {mode func} {corners slow}} {
     }
 }
 
+# The SDC takes the port budgets' reference register from the clock arrivals it finds when
+# it is read. Once the tree's parasitics are read or estimated, the SDC is read again, and
+# then the parasitics, since a load that the SDC sets is timed wrongly until they are read
+# once more. Read before the parasitics, the reference on run 10 sat 15 ps early at SS, and
+# 28 map-manager inputs that the flow passed missed sign-off's setup by up to 13 ps.
+proc read_constraints_again {mode parasitics} {
+    global sdc_files
+    read_sdc [dict get $sdc_files $mode]
+    set_propagated_clock [all_clocks]
+    uplevel 1 $parasitics
+}
+
 proc save_stage {stage} {
     global design
     set dir [stage_dir $stage]

@@ -166,19 +166,13 @@ foreach iterm $controller_pins {
     $iterm connect $raw_clock
 }
 
-# The root buffer at the port drives only the controller's gate. It took 32 ps, and the gate
-# is 12 ps slower on the port's own edge, so the buffer goes and the gate is fed directly.
+# The root buffer at the port drives only the controller's gate. Sign-off wants a buffer at
+# every port that switches, and the large root buffer took 32 ps with the port's slower edge
+# into its input, so a small one takes its place.
 set controller_gate [$block findInst u_occ.u_clk_gate.u_icg]
-set gate_clock [$controller_gate findITerm CLK]
-set root_net [$gate_clock getNet]
-set root_buffer [[$root_net getFirstOutput] getInst]
-if {[regexp {^BUF} [[$root_buffer getMaster] getName]] && [llength [$root_net getITerms]] == 2} {
-    $controller_gate setDoNotTouch 0
-    $gate_clock disconnect
-    $gate_clock connect $raw_clock
-    $controller_gate setDoNotTouch 1
-    odb::dbInst_destroy $root_buffer
-    odb::dbNet_destroy $root_net
+set root_buffer [[[[$controller_gate findITerm CLK] getNet] getFirstOutput] getInst]
+if {[regexp {^BUF} [[$root_buffer getMaster] getName]]} {
+    $root_buffer swapMaster [$db findMaster $clock_port_buffer]
 }
 
 # Leaf buffers below a clock net: those that drive a register, found through the tree's
@@ -263,6 +257,7 @@ set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_again func {estimate_parasitics -placement}
 
 report_clock_skew -digits 1
 report_clock_latency -digits 1

@@ -11,9 +11,13 @@ load_stage $source_stage $mode {slow fast}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join [stage_dir $source_stage] $design.spef]
+proc read_parasitics {stage} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join [stage_dir $stage] $::design.spef]
+    }
 }
+read_parasitics $source_stage
+read_constraints_again $mode {read_parasitics $source_stage}
 
 set block [ord::get_db_block]
 set report_dir [stage_dir eco]
@@ -95,8 +99,7 @@ write_verilog -remove_cells $physical_cells [file join $report_dir $design.v]
 
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef [file join $report_dir $design.spef]
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $report_dir $design.spef]
-}
+read_parasitics eco
+read_constraints_again $mode {read_parasitics eco}
 puts [format "eco %s after: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]

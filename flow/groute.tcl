@@ -15,6 +15,7 @@ foreach {layer adjustment} $layer_adjustments {
 set report_dir [stage_dir groute]
 global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
+read_constraints_again func {estimate_parasitics -global_routing}
 puts [format "global route: func setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 

@@ -9,6 +9,7 @@ load_stage cts $mode {slow fast}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+read_constraints_again $mode {estimate_parasitics -placement}
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

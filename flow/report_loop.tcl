@@ -10,9 +10,13 @@ if {$stage ne "place"} {
 load_stage $stage func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$stage in {place cts}} {
-    estimate_parasitics -placement
+    set parasitics {estimate_parasitics -placement}
 } else {
-    read_spef [file join [stage_dir $stage] $design.spef]
+    set parasitics {read_spef [file join [stage_dir $stage] $design.spef]}
+}
+eval $parasitics
+if {$stage ne "place"} {
+    read_constraints_again func $parasitics
 }
 
 set report [open [file join [stage_dir $stage] timing_loop.rpt] w]

@@ -17,9 +17,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set spef [file join [stage_dir $stage] $design.spef]
 if {$stage in {place cts}} {
-    estimate_parasitics -placement
+    set parasitics {estimate_parasitics -placement}
 } else {
-    read_spef $spef
+    set parasitics {read_spef $spef}
+}
+eval $parasitics
+if {$stage ne "place"} {
+    read_constraints_again $mode $parasitics
 }
 
 set name [expr {$corner eq "slow" ? $mode : "${mode}_$corner"}]

@@ -83,6 +83,7 @@ set place_density 0.70
 # with room for routing
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_port_buffer BUFx4f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 25
 set macro_clock_pins {clk rclk wclk}

@@ -28,6 +28,11 @@ set_propagated_clock [all_clocks]
 source [file join $platform setRC.tcl]
 read_spef [file join [stage_dir eco] $design.spef]
 
+# again once the parasitics stand, for the port budgets' reference (see read_constraints_again)
+read_sdc [file join $sdc_dir ${design}_func.sdc]
+set_propagated_clock [all_clocks]
+read_spef [file join [stage_dir eco] $design.spef]
+
 write_timing_model -library_name ${design}_$corner [file join $view_dir ${design}_$corner.lib]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
