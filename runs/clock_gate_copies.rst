@@ -2,10 +2,9 @@ Clock gates copied by region
 ============================
 
 Run 10 takes run 9's placement (commit ``0db100a``) through a changed clock
-tree stage to the ECO. The change stands on the branch ``cts-copies``
-(commit ``2114d6a``) and is not on main, since the whole sign-off run was
-already under way on run 9 when run 10 ended. It is the next step for the
-insertion budget.
+tree stage to the ECO. It was first run on a branch (commit ``2114d6a``) and
+then rebuilt from an empty build folder at commit ``2283771``, which gave the
+same figures. It is the design of record.
 
 Cause
 -----
@@ -71,5 +70,4 @@ and read the registers 470 ps apart, so a trunk needs its balance done by
 the script. Flattening the lanes' nested gating in synthesis would take one
 gate stage off about 6,400 flops.
 
-Not run on run 10: sign-off, the equivalence of its netlist with run 9's,
-and the views.
+The whole sign-off run on run 10 is in :doc:`whole_signoff`.
