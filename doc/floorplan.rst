@@ -248,7 +248,9 @@ uncertainty, and hold also at FF. ``test_clk`` is 10 ns in shift and ``tck``
 
 Port budgets are external delays against the mean clock arrival at the port
 registers, so the insertion delay does not eat into them, but the spread of
-arrival among the port registers does.
+arrival among the port registers does. The constraints take the register
+nearest the mean as the reference when they are read, so every stage after
+the clock tree reads them again once its parasitics are read or estimated.
 
 ==========================  ==============  ==========================
 ports                       external delay  left inside
