@@ -846,6 +846,36 @@ module sfu_tb;
         workload_misses++;
     endfunction
 
+    // Pool records in random banks, so the lanes' reads meet on banks and a lane falls behind, with
+    // one pixel in four naming a single record. A shuffled pass over the pool keeps every record out
+    // of the pixels in flight.
+    int deck [$];
+
+    function void push_bunched();
+      int count;
+      int depth;
+      int index [4];
+      logic [WIN_W-1:0] w;
+      bit matched;
+      if (deck.size() < 4) begin
+        deck.delete();
+        for (int b = 0; b < 16; b++)
+          foreach (pool[b][r])
+            deck.push_back(pool[b][r]);
+        deck.shuffle();
+      end
+      count = ($urandom_range(3) == 0) ? 1 : 4;
+      for (int k = 0; k < 4; k++)
+        index[k] = deck.pop_front();
+      depth = $urandom_range(2000, 60000);
+      w = empty_window();
+      for (int k = 0; k < count; k++)
+        w[32*k+:32] = subpixel(index[k], 1'b1, depth + ((k % 2 == 1) ? -(3 * k + 1) : (3 * k + 1)));
+      push_pixel(meas_near(model.rec[index[0]], depth, $urandom_range(128, 2047)), w, matched);
+      if (!matched)
+        workload_misses++;
+    endfunction
+
     // random windows over a small set of surfels
     function void push_conflict();
       int depth;
@@ -1230,6 +1260,21 @@ module sfu_tb;
       if (rate * 4 < 980 * LANES)
         fail($sformatf("conflict-free workload ran at %0d pixels per 1000 cycles, below 98%% of LANES/4", rate));
       drain("workload");
+
+      // A pixel naming one record, behind a pixel of four, waits for the blend with its read at the
+      // head of the lane's request buffer. A lane that is behind has the next pixel's reads queued
+      // behind it by then.
+      case_begin("lane-bunching", "lanes behind on contended banks, single reads held back: every pool record read back");
+      workload_misses = 0;
+      for (int i = 0; i < 800; i++) begin
+        while (meas_q.size() >= 8)
+          @(posedge clk);
+        push_bunched();
+      end
+      drain("lane bunching");
+      if (workload_misses != 0)
+        fail($sformatf("bench: %0d bunched pixels were not matched", workload_misses));
+
       for (int r = 0; r < pool_rows; r++)
         for (int g = 0; g < 4; g++)
           if (r % 2 == 0 || g == 0)
@@ -1238,7 +1283,12 @@ module sfu_tb;
       mm_evict(pool[6][1]);
       mm_evict(pool[11][2]);
       mm_evict(pool[15][3]);
+      for (int b = 0; b < 16; b++)
+        for (int r = 0; r < pool_rows; r++)
+          if (!(b % 4 == 0 && (r % 2 == 0 || b == 0)))
+            mm_evict(pool[b][r]);
       mm_wait_idle("workload read-back");
+      case_end();
     endtask
 
     task test_unmatched();
@@ -1290,6 +1340,7 @@ module sfu_tb;
       cfg_t c;
       int shared [$];
       int first_load;
+      int edge_gates [2] = '{11585, -3000};
       power_up();
       evt_ready_pct = 85;
       mm_rsp_ready_pct = 70;
@@ -1388,6 +1439,38 @@ module sfu_tb;
       c.normal_gate = 16'sd11585;
       push_cfg(c);
       drain("zero normal");
+      case_end();
+
+      // Against a record facing (1, 0, 256) the measured normal (offset, 0, gate) gives a dot product of
+      // exactly gate * 256 + offset, so the offsets -2 and -1 must miss and 0 and 1 must match. Four
+      // pixels of each offset reach both lanes.
+      case_begin("normal-gate-edge", "dot products one and two below the normal gate refused, on and above it taken");
+      foreach (edge_gates[g]) begin
+        c.normal_gate = 16'(edge_gates[g]);
+        push_cfg(c);
+        first_load = loaded_log.size();
+        for (int i = 0; i < 16; i++)
+          mm_load(make_record(1, 5, 40, 30, 1, 0, 256, spread(1 << 18), spread(1 << 18), spread(1 << 18)));
+        mm_wait_idle("gate-edge records");
+        for (int i = first_load; i < loaded_log.size(); i++) begin
+          int offset;
+          int depth;
+          bit matched;
+          record_t r;
+          meas_t m;
+          offset = (i - first_load) / 4 - 2;
+          r = model.rec[loaded_log[i]];
+          depth = $urandom_range(2000, 50000);
+          m = make_meas(sext24(r.px) + spread(4096), sext24(r.py) + spread(4096), sext24(r.pz) + spread(4096),
+                        offset, 0, edge_gates[g], depth, 256);
+          push_pixel(m, single_window(loaded_log[i], depth), matched);
+          if (matched != (offset >= 0))
+            fail($sformatf("bench: gate-edge pixel with offset %0d matched %0d", offset, matched));
+        end
+      end
+      c.normal_gate = 16'sd11585;
+      push_cfg(c);
+      drain("normal gate edge");
       case_end();
 
       mm_rsp_ready_pct = 100;
@@ -1713,6 +1796,12 @@ module sfu_tb;
       int group_f [$];
       int appended [$];
       int culled_first;
+      cfg_t cull_off;
+      int race_target = -1;
+      int culled_in_bank [16];
+      int seen_culls;
+      int next_index;
+      longint event_cycle;
       int appends_before;
       int fulls_before;
       int first_append;
@@ -1860,6 +1949,61 @@ module sfu_tb;
           fail($sformatf("burst appended at %0d, which was not freed", appended[i]));
       case_end();
       read_back("map full", 80);
+
+      // A cull is decided on the configuration of one cycle and written when its bank is free. After
+      // each cull event a configuration beat that culls nothing is applied in the cycle of the next
+      // record's decision, and the beat after it restores culling, while an evict of a record culled
+      // earlier takes the bank in the cycle of the write. The next record must still end culled with
+      // its event. With nothing else in flight the next decision comes five cycles after the event
+      // reaches the port, a beat offered in a cycle applies two cycles later and an evict reads its
+      // bank four cycles later.
+      case_begin("cull-config-race", "culls decided in the cycle before a configuration change, written a cycle late");
+      c.cull_conf = 9'd9;
+      c.cull_window = 8'd0;
+      cull_off = c;
+      cull_off.cull_conf = 9'd0;
+      for (int i = 0; i < 4096 && race_target < 0; i++)
+        if (model.state[i] == LIVE && !model.named[i])
+          race_target = i;
+      if (race_target < 0)
+        fail("bench: no live record left for the cull race");
+      mm_evict(race_target);
+      mm_wait_idle("race target");
+      for (int b = 0; b < 16; b++)
+        culled_in_bank[b] = race_target;
+      push_cfg(c);
+      culled_first = cull_log.size();
+      seen_culls = culled_first;
+      event_cycle = -100;
+      start = cycle;
+      while (cycle - start < 600) begin
+        if (cull_log.size() > seen_culls) begin
+          seen_culls = cull_log.size();
+          next_index = cull_log[seen_culls - 1];
+          culled_in_bank[next_index % 16] = next_index;
+          next_index = (next_index + sweep_direction) & 4095;
+          event_cycle = cycle;
+        end
+        if (cycle == event_cycle + 2 && !mm_busy && mm_q.size() == 0)
+          mm_evict(culled_in_bank[next_index % 16]);
+        if (cycle == event_cycle + 3) begin
+          push_cfg(cull_off);
+          push_cfg(c);
+        end
+        @(posedge clk);
+      end
+      push_cfg(cull_off);
+      drain("cull race");
+      $display("NOTE %0d culls during the race", cull_log.size() - culled_first);
+      if (cull_log.size() - culled_first < 20)
+        fail($sformatf("bench: only %0d culls during the race", cull_log.size() - culled_first));
+
+      // every index that the sweeper passed
+      if (cull_log.size() > culled_first)
+        for (int d = -16; d <= forward(cull_log[culled_first], cull_log[cull_log.size() - 1]) + 16; d++)
+          mm_evict((cull_log[culled_first] + sweep_direction * d) & 4095);
+      mm_wait_idle("cull race read-back");
+      case_end();
     endtask
 
     // accepted pixels whose append or map-full event has not been seen
@@ -2803,7 +2947,7 @@ module sfu_tb;
 
     case (test_name)
       "workload": begin
-        cycle_limit = 12000;
+        cycle_limit = 18000;
         control.test_workload();
       end
       "unmatched": begin
