@@ -26,16 +26,20 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 7      ``885c1d3``   2      ECO         107,845   -27.8      -1.79         +6.0    265       0               51,500
 8      ``90f6e53``   2      ECO         107,845   +4.9       0             +3.4    222       0               51,500
 9      ``0db100a``   2      ECO         107,845   +7.4       0             +7.6    252       0               51,500
-10     ``2114d6a``   2      ECO         107,845   +4.8       0             +8.0    236       0               51,500
-       (branch)
+10     ``2283771``   2      ECO         107,845   +4.8       0             +8.0    236       0               51,500
+11     ``cb82e35``   2      ECO         107,845   +6.3       0             +7.5    241       0               51,500
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
-Run 9 is the design of record. Run 10 changes only the clock tree stage, on
-the branch ``cts-copies``, and is not yet on main.
+Run 11 is the design of record. Run 10 changed only the clock tree stage
+from run 9; it was first made on a branch (commit ``2114d6a``) and rebuilt
+from an empty build folder at commit ``2283771``, with the same figures.
+Run 11 times the port budgets as sign-off does, keeps a buffer at the clock
+port and keeps the BIST select synchronizer's stages together in its chain.
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`,
-:doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`.
+:doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`,
+:doc:`port_reference`, :doc:`tree_trials`, :doc:`whole_signoff`.
 
 Equivalence
 -----------
