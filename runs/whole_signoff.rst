@@ -91,3 +91,21 @@ The bench of commit ``e3a3bae`` came after this run. With it, sign-off's
 bench, coverage, gatesim and mutant checks on run 11 (``--only``) pass:
 coverage 99.79% of lines and 99.30% of branches, 30 of 30 and 19 of 20
 mutants caught, and every gate-level run on both netlists from every start.
+
+Drop analysis
+-------------
+
+Since the whole run had not reached it, the drop analysis ran alone on run 11
+(``--only ir``, commit ``45f96d0``). VSS passed. VDD stopped::
+
+    error drop/VDD: power.sources: ['M9', 23.971, 23.33] lies on no wire of VDD
+
+The power-grid stage lays the M9 pattern in two stripe calls, one pair each,
+for VDD, VSS, VDD, VSS under every bump column. The grid keeps only three
+straps per column (x = 16.371, 20.171 and 27.771 um in the first): the second
+call's VDD strap, 2 um from the first call's VSS strap, is dropped. The feed
+points are written from the intended pattern, so six VDD points of every VDD
+pad lie on nothing. Neither the CI run nor the own checks run the drop
+analysis, and the whole runs since run 9 had not reached it. The row stands
+in ``signoff/pending``; the fix (feed points from the grid's own shapes, and
+the strap restored or the pattern changed) is not yet made.
