@@ -49,12 +49,11 @@ set strap_offset [expr {fmod($first_y - $core_bottom, $bump_pitch / 4)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 8 - 1.6}] \
     -pitch [expr {$bump_pitch / 4}] -offset $strap_offset
 
-# two M9 pairs under every bump column; a stripe's offset is its first strap's centre
-foreach pair {0 2} {
-    set strap_offset [expr {fmod($first_x + [lindex $strap_centres $pair] - $core_left, $bump_pitch)}]
-    add_pdn_stripe -grid core -layer M9 -width $pad_strap_width -spacing $pad_strap_gap \
-        -pitch $bump_pitch -offset $strap_offset
-}
+# four M9 straps under every bump column in one stripe call, whose offset is the first strap's
+# centre. Laid as two calls of a pair each, the grid lost the second call's first strap.
+set strap_offset [expr {fmod($first_x + [lindex $strap_centres 0] - $core_left, $bump_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $pad_strap_width -spacing $pad_strap_gap \
+    -pitch $bump_pitch -offset $strap_offset -nets {VDD VSS VDD VSS}
 
 # The via arrays between M6 and M9 need wider cut pitches than pdngen picks, or the cut
 # spacing rules of V6 to V8 fail.
@@ -71,19 +70,37 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Feed points for the sign-off drop analysis: three on each of the two straps of its own net
-# under each pad (VDD the first and third strap from the west, VSS the second and fourth).
+# Feed points for the sign-off drop analysis: three on each M9 strap of the pad's own net
+# that lies within the pad, read from the grid's own shapes. A pad without such a strap
+# stops the stage.
+set m9_straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            dict lappend m9_straps $net_name [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] \
+                { expr {double($value) / $dbu} }]
+        }
+    }
+}
 set feeds {VDD {} VSS {}}
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        set straps [expr {$net eq "VDD" ? {0 2} : {1 3}}]
+        set x [expr {$first_x + $column * $bump_pitch}]
         set y [expr {$first_y + $row * $bump_pitch}]
-        foreach strap $straps {
-            set x [expr {$first_x + $column * $bump_pitch + [lindex $strap_centres $strap]}]
+        set found 0
+        foreach box [dict get $m9_straps $net] {
+            lassign $box x0 y0 x1 y1
+            if {$x0 < $x - $bump_size / 2 || $x1 > $x + $bump_size / 2} continue
+            if {$y0 > $y - 6.0 || $y1 < $y + 6.0} continue
             foreach dy {-6.0 0.0 6.0} {
-                dict lappend feeds $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+                dict lappend feeds $net [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] [expr {$y + $dy}]]
             }
+            incr found
+        }
+        if {$found < 2} {
+            error "power grid: the $net pad at ($x, $y) covers $found M9 straps of its net, not 2"
         }
     }
 }
