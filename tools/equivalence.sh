@@ -13,7 +13,6 @@ clocks="'clk', 'test_clk', 'tck'"
 resets="rst_n: 0, trst_n: 0"
 constants="test_mode: 0, scan_en: 0"
 scan_outputs=scan_out
-budget=600
 root=$(pwd)
 
 # eqcheck refuses links on the path and inputs in its working folder, so every job runs in
@@ -85,18 +84,31 @@ job() {
       echo "hints: ['in/hints']"
     fi
     echo "threads: $threads"
-    echo "budget_wall_s: $budget"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
   } > "$1/job.yaml"
 }
 
+# Every unit job has at most 300 s and all jobs together 780 s, so the check ends within 15
+# minutes in CI. The slowest unit, the blend, took 10 to 81 s in trial syntheses. A job that
+# finds less than 10 s left is not started and counts as undecided.
+job_budget=300
+deadline=$(( $(date +%s) + 780 ))
+
 # check FOLDER: runs the job and adds its verdict to the summary
 worst=0
 check() {
   start=$(date +%s)
-  status=0
-  (cd "$1" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  budget=$(( deadline - start ))
+  if [ $budget -gt $job_budget ]; then
+    budget=$job_budget
+  fi
+  status=2
+  if [ $budget -ge 10 ]; then
+    echo "budget_wall_s: $budget" >> "$1/job.yaml"
+    status=0
+    (cd "$1" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  fi
   verdict=$(grep -o 'Verdict: [A-Z-]*' "$1/eqcheck.log" 2>/dev/null | tail -n 1 | cut -d' ' -f2)
   printf '%-34s exit %d  %-14s %4d s\n' "${1#$out/}" $status "${verdict:-none}" \
     $(( $(date +%s) - start )) | tee -a "$out/summary.txt"
@@ -105,8 +117,10 @@ check() {
   fi
 }
 
+# flat netlist: one job for the whole design, which needs far more than a unit
 if [ -z "$units" ]; then
-  # flat netlist: one job for the whole design
+  job_budget=${EQUIV_WHOLE_BUDGET:-1800}
+  deadline=$(( $(date +%s) + job_budget ))
   mkdir -p "$out/whole/in"
   gatesyn ref --top $design $lib_options --ignore-assertions --remove-port $scan_outputs \
     -o "$out/whole/in/ref.v" --findings "$out/whole/in/findings.txt" "$@" > "$out/whole/ref.log" 2>&1
@@ -138,16 +152,36 @@ job "$out/top" $design $design "$clocks" "$resets" 4 "$constants"
 # Each unit is proved from one cycle of its own reset with its inputs free, but for the test
 # controls, which the top holds at 0. The engine reset lasts at least one cycle after every
 # reset of the core, so the unit proofs hold inside the design.
-while read -r box unit parameters cell; do
+# A unit that holds kept units of its own sees them as boxes, and their jobs join the end of
+# the list; a variant that two holders share is proved once.
+python3 "$root/tools/equivalence_netlist.py" "$out/net.v" --top $design --inner "$out/inner.txt"
+cp "$out/units.jobs" "$out/jobs.txt"
+line=1
+while job_line=$(sed -n "${line}p" "$out/jobs.txt"); [ -n "$job_line" ]; do
+  line=$((line + 1))
+  read -r box unit parameters cell <<LINE
+$job_line
+LINE
   folder=$out/units/$box
   mkdir -p "$folder/in"
   parameter_options=""
   if [ "$parameters" != - ]; then
     parameter_options=$(echo "$parameters" | tr ',' '\n' | sed 's/^/-G /' | tr '\n' ' ')
   fi
-  gatesyn ref --top "$unit" $parameter_options $lib_options --ignore-assertions \
-    -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@" > "$folder/ref.log" 2>&1
-  ln "$out/net.v" "$folder/in/net.v"
+  inner=$(awk -v cell="$cell" '$1 == cell { $1 = ""; print substr($0, 2) }' "$out/inner.txt")
+  if [ -n "$inner" ]; then
+    gatesyn ref --top "$unit" $parameter_options $lib_options --ignore-assertions --blackbox "$inner" \
+      -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@" > "$folder/ref.log" 2>&1
+    python3 "$root/tools/equivalence_netlist.py" "$out/net.v" "$folder/in/net.v" --top "$cell" \
+      --boxes "$folder/in/ref.v.boxes" --jobs "$folder/inner.jobs"
+    while read -r inner_line; do
+      grep -q -x -F "$inner_line" "$out/jobs.txt" || echo "$inner_line" >> "$out/jobs.txt"
+    done < "$folder/inner.jobs"
+  else
+    gatesyn ref --top "$unit" $parameter_options $lib_options --ignore-assertions \
+      -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "$@" > "$folder/ref.log" 2>&1
+    ln "$out/net.v" "$folder/in/net.v"
+  fi
   inputs=$(sed -n 's/^ *input \(\[[^]]*\] \)\{0,1\}\([A-Za-z0-9_]*\);$/\2/p' "$folder/in/ref.v")
   unit_clocks=""
   unit_reset=""
@@ -162,7 +196,7 @@ while read -r box unit parameters cell; do
   done
   job "$folder" "$unit" "$cell" "$unit_clocks" "$unit_reset" 1 "$unit_constants"
   check "$folder"
-done < "$out/units.jobs"
+done
 
 check "$out/top"
 exit $worst

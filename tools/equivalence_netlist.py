@@ -7,6 +7,7 @@ import sys
 
 MODULE_HEAD = re.compile(r'module\s+(\S+?)\s*\(')
 INSTANCE = re.compile(r'(?m)^(\s*)(\S+)\s+(\\\S+ |\w+)\s*\(')
+PORT = re.compile(r'(?m)^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;')
 
 
 def base_name(module):
@@ -36,24 +37,32 @@ def remove_port(chunk, port):
     return head + body
 
 
+def ports(chunk):
+    return sorted((name, kind, abs(int(high or 0) - int(low or 0)) + 1)
+                  for kind, high, low, name in PORT.findall(chunk))
+
+
 def box_variants(boxes_file):
+    text = open(boxes_file).read()
+    shapes = {name: ports(chunk) for name, chunk in split_modules(text) if name}
     variants = {}
-    for name, base, params in re.findall(r'//\s*(\S+):\s*(\S+)\s*#\((.*)\)', open(boxes_file).read()):
+    for name, base, params in re.findall(r'//\s*(\S+):\s*(\S+)\s*#\((.*)\)', text):
         values = []
         for param, value in re.findall(r'\.(\w+)\(([^)]*)\)', params):
             number = int(value.split("'")[-1][2:], 16) if "'sh" in value else int(value)
             values.append((param, number))
-        variants.setdefault(base, []).append((name, values))
+        variants.setdefault(base, []).append((name, values, shapes.get(name)))
     return variants
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
-    parser.add_argument('output')
+    parser.add_argument('output', nargs='?')
     parser.add_argument('--top', required=True)
     parser.add_argument('--remove-port', action='append', default=[])
     parser.add_argument('--units', help='write the unit list here and nothing else')
+    parser.add_argument('--inner', help='write the units that each unit holds here')
     parser.add_argument('--boxes', help='boxes file of a reference with the units as black boxes')
     parser.add_argument('--jobs', help='one line for each unit variant to prove')
     args = parser.parse_args()
@@ -68,6 +77,19 @@ def main():
         with open(args.units, 'w') as listing:
             listing.write(''.join(unit + '\n' for unit in units))
 
+    if args.inner:
+        with open(args.inner, 'w') as listing:
+            for name, chunk in modules:
+                if not name or name == args.top:
+                    continue
+                cells = {base_name(match.group(2)) for match in INSTANCE.finditer(chunk)
+                         if match.group(2) in names}
+                if cells:
+                    listing.write('%s %s\n' % (name, ' '.join(sorted(cells))))
+
+    if not args.output:
+        return
+
     kept = []
     for name, chunk in modules:
         if name == args.top:
@@ -75,8 +97,11 @@ def main():
                 chunk = remove_port(chunk, port)
         kept.append((name, chunk))
 
+    # Units with several parameter sets are told apart by their ports first, then by the
+    # generate index in the instance name (g_lane[1].u_lane is LANE_ID 1).
     if args.boxes:
         variants = box_variants(args.boxes)
+        shapes = {name: ports(chunk) for name, chunk in modules if name}
         units = {base_name(name) for name in names if name != args.top}
         jobs = {}
 
@@ -87,8 +112,10 @@ def main():
                 return match.group(0)
             box, params = base, []
             if base in variants:
-                index = [int(i) for i in re.findall(r'\[(\d+)\]', instance)]
-                fits = [(n, v) for n, v in variants[base] if [value for _, value in v] == index[:len(v)]]
+                fits = [(n, v) for n, v, shape in variants[base] if shape == shapes.get(cell)]
+                if len(fits) > 1:
+                    index = [int(i) for i in re.findall(r'\[(\d+)\]', instance)]
+                    fits = [(n, v) for n, v in fits if [value for _, value in v] == index[:len(v)]]
                 if len(fits) != 1:
                     sys.exit('no single box of %s fits instance %s' % (base, instance.strip()))
                 box, params = fits[0]
