@@ -194,8 +194,10 @@ check-floorplan: $(FLOW)/place/sfu.odb
 	$(call open_layout,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log); status=$$?; \
 	    grep -E '^(PASS|FAIL) |^check_floorplan' $(FLOW)/check_floorplan.log; exit $$status
 
-# Equivalence with the RTL. By default a synthesis that keeps the units is proved unit by
-# unit. EQUIV_NETLIST names another netlist or a layout database, which is proved as one job.
+# Equivalence with the RTL. By default a synthesis that keeps the units, and the lane's parts,
+# is proved unit by unit. EQUIV_NETLIST names another netlist or a layout database, which is
+# proved as one job of up to EQUIV_WHOLE_BUDGET seconds (1,800), with the synthesis stages in
+# EQUIV_HINTS if given ($(FLOW)/synth/stages for the flow's netlist).
 EQUIV := build/equiv
 EQUIV_NETLIST ?= $(EQUIV)/synth/sfu.v
 EQUIV_HINTS ?= -

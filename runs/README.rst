@@ -54,14 +54,56 @@ of 900 s with 128,012 compare points open, paired registers failed to pair
 beside the gates' latches (twice), and a try with the RTL's x as don't-care ran
 out of 1,203 s.
 
-A second synthesis now keeps the 19 units of the top as modules, and the
-check runs one job for each unit and parameter set and one for the top with
-the units as boxes (``make equivalence``, commit ``d3872ce``). On commit
-``84c8718`` all 21 jobs were proved in 2 min 27 s; a copy of the netlist with
-one gate of the clear unit changed failed that unit's job. On the frozen RTL
-(commit ``108b086``) 19 jobs are proved and both lane jobs end undecided after
-their 595 s budget (exit 2): the match test's rows now go through 3:2
-compressors, which the checker does not pair with the reference's adders in
-that time. The flow's own flat netlist stays unproved, and the row stands in
-``signoff/pending``; ``make ci`` runs the check and lets it pass only while
-that row stands.
+A second synthesis keeps the 19 units of the top as modules, and the check
+runs one job for each unit and parameter set and one for the top with the
+units as boxes (``make equivalence``, commit ``d3872ce``). On commit
+``84c8718`` all 21 jobs were proved in 2 min 27 s, and a copy of the netlist
+with one gate of the clear unit changed failed that unit's job. On the frozen
+RTL (commit ``108b086``) both lane jobs ended undecided after their 595 s
+budget (exit 2).
+
+The lane's four parts are now kept as units too (commit ``7edcef4``). The lane
+job sees them as boxes, and each part, and each parameter set of the queue,
+has a job of its own. The points that stayed open were in the blend, not in
+the match test. We synthesized the lane with all four parts flattened again,
+and both lane jobs stayed undecided after 300 s, with 178 compare points open
+in the blend's partial product ``u_blend.delta_low_high`` (bits 11 to 18) and
+in the append data. Synthesis drops the low ten bits of
+``u_blend.delta_low_low``, because no carry leaves them in the rounding sum,
+so the checker has no register to pair them with. With a single part
+flattened into the lane and the other three boxed, the lane was proved in 4 s
+(match test flattened) and in 13 s (blend flattened). The blend alone is
+proved in 10 s in the netlist below (8,556 cells). In a trial synthesis that
+kept only the blend, divider and queues it came out with 8,482 cells and took
+81 s.
+
+==============================  ======  ======  =========  ===========
+units netlist                   jobs    proved  undecided  wall time
+==============================  ======  ======  =========  ===========
+19 units (``108b086``)          21      19      2 lanes    over 20 min
+19 units and the lane's parts   26      26      none       1 min 34 s
+==============================  ======  ======  =========  ===========
+
+Times are at 3 threads, and the 1 min 34 s include the synthesis (10 s). The
+slowest jobs were the blend (10 s), the depth gate and the window buffer (8 s
+each). A job may now take 300 s and the whole check 780 s, so it stays within
+15 minutes in CI.
+
+Two copies of the netlist with one gate changed were checked. In the match
+test, a NAND2 in the compressor rows before ``compare_sum[5]`` was made a NOR2,
+and the test's job failed after 93 s (exit 1). In the blend, an AO21 in the
+carries of ``delta_low_high`` was made an OA21, and the blend's job failed
+after 5 s. Both times the checker named the changed gate, and every other job
+passed.
+
+The flow's own flat netlist (107,845 cells, the netlist of run 11) stays
+unproved. With the stages of its synthesis as hints, the checker used up its
+1,800 s budget in the search for a relation between the registers, with 2,110
+registers left without partner (exit 2 after 1,436 s). We also tried to close
+the chain through the unit proofs, by checking the flat netlist against the
+units netlist, and that job ended undecided after 803 s. Pairing the registers
+by name fails, with 60,488 registers unpaired. The unit proofs cover the
+layout's netlist only if the flow synthesizes with the same units kept, which
+gives 132,075 cells instead of 107,845 and would need a new layout. The row
+stands in ``signoff/pending``, and ``make ci`` runs the check and lets it pass
+only while that row stands.
