@@ -99,7 +99,9 @@ passed.
 The flow's own flat netlist (107,845 cells, the netlist of run 11) stays
 unproved. With the stages of its synthesis as hints, the checker used up its
 1,800 s budget in the search for a relation between the registers, with 2,110
-registers left without partner (exit 2 after 1,436 s). We also tried to close
+registers left without partner (exit 2 after 1,436 s). With a 3,600 s budget
+it stopped after 2,502 s with the same 2,110 registers and the same open
+points, so more time alone does not decide it. We also tried to close
 the chain through the unit proofs, by checking the flat netlist against the
 units netlist, and that job ended undecided after 803 s. Pairing the registers
 by name fails, with 60,488 registers unpaired. The unit proofs cover the
