@@ -238,8 +238,7 @@ ci-layout: all
 	$(MAKE) --no-print-directory -j3 early layout-signoff ci-checks
 ci-checks:
 	$(MAKE) --no-print-directory check-layout check-power-sources
-	$(MAKE) --no-print-directory equivalence THREADS=4 || \
-	    { grep -q '^equivalence ' signoff/pending && echo "OPEN equivalence: listed in signoff/pending"; }
+	$(MAKE) --no-print-directory equivalence THREADS=4
 	$(MAKE) --no-print-directory gatesim-ci
 
 include model/model.mk

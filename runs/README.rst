@@ -107,5 +107,5 @@ units netlist, and that job ended undecided after 803 s. Pairing the registers
 by name fails, with 60,488 registers unpaired. The unit proofs cover the
 layout's netlist only if the flow synthesizes with the same units kept, which
 gives 132,075 cells instead of 107,845 and would need a new layout. The row
-stands in ``signoff/pending``, and ``make ci`` runs the check and lets it pass
-only while that row stands.
+stands in ``signoff/pending``. ``make ci`` runs the check of the units
+netlist, which must now pass in every job.
