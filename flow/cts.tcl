@@ -1,17 +1,19 @@
-# Clock tree from the clock controller at the northeast corner, SRAMs on the register tree,
-# scan chains again by tree branch, then setup repair with propagated clocks
+# Clock tree of our own from the clock controller at the northeast corner, SRAMs on the
+# register tree, scan chains again by tree branch, then setup repair with propagated clocks
 
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage place func {slow fast}
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The router takes the trunk to M6 and M7 (97% of its wire on a routed trial), so the
+# estimates of this stage price it there.
+set_routing_layers -signal $signal_layers -clock M6-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set db [ord::get_db]
 
 # faster gates on the clock path
-set db [ord::get_db]
 set swapped 0
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
@@ -31,229 +33,488 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $swapped gates on the clock path resized"
 
-# SRAM clock pins off the tree
-#
-# The tree builder gives the macros a tree of their own and clocks them well ahead of the
-# flops, which costs hold buffers at every macro input. Each clock pin leaves its net here
-# and gets a buffer of its own once the tree stands, fed from the net that feeds the nearest
-# leaf buffer of the same clock net, so that it sits at the level of the flops beside it.
-# A 25 fF macro pin on a leaf net would slow that whole leaf.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin $macro_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
-    }
-}
-puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
-
-# Clock gates by region
-#
-# Synthesis gives most register words a clock gate of their own, and the RTL gates whole
-# lanes, the window buffer and the BIST collars. Where a gate's loads lie far apart, the
-# tree behind it needs up to six levels of its own and the tree balances every other sink
-# to it. Each such gate gets a copy for every tile of its loads, placed at their centre,
-# with the same enable and test pins. Gates behind other gates go first, so that their
-# copies join the tiles of the gate above.
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
     }
     return ""
 }
-
-# a gate whose loads spread over more than 25 um gets a copy for each 25 um tile of them
-set tile [expr {round(25.0 * $dbu)}]
-set gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string first u_occ. [$inst getName]] == 0} continue
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    set nested [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
-        && [string first u_occ. [[$driver getInst] getName]] != 0}]
-    lappend gates [list $nested $inst]
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]
 }
-set copy_nets {}
-set copies 0
-foreach entry [lsort -decreasing -integer -index 0 $gates] {
-    set gate [lindex $entry 1]
-    set net [output_net $gate]
-    if {$net eq ""} continue
-    set tiles {}
-    set xs {}
-    set ys {}
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The scan stitch below takes the old lockup latches out, and with them any buffer left
+# without loads, so the latches leave the clock now and join no group.
+set lockups 0
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+        incr lockups
+    }
+}
+puts "clock tree: $lockups lockup latches off the clock until the scan stitch"
+
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    if {$net ne ""} { $iterm connect $net }
+    $inst setDoNotTouch $kept
+}
+
+# An item is an input pin with the centre of its cell, the form that grouping and placing take.
+proc item {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc centre {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $items {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# groups of at most size items whose width and height add up to at most span, halved across
+# the longer side
+proc split_groups {items size span} {
+    set xs [lmap entry $items { lindex $entry 1 }]
+    set ys [lmap entry $items { lindex $entry 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_groups [lrange $sorted $half end] $size $span]]
+}
+
+# A spot inside a macro or its halo moves to the nearest edge, so that legalizing moves no
+# cell of the tree across a macro.
+set macro_boxes {}
+set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+proc clear_spot {x y} {
+    global macro_boxes block
+    set core [$block getCoreArea]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [lsort -integer -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+        foreach move $moves {
+            lassign $move distance new_x new_y
+            if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} {
+                return [list $new_x $new_y]
+            }
+        }
+    }
+    return [list $x $y]
+}
+
+set clock_cells {}
+proc new_cell {master name x y} {
+    global block clock_cells
+    lassign [clear_spot $x $y] x y
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend clock_cells $inst
+    return $inst
+}
+proc new_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+set buffer_index 0
+proc new_buffer {master x y kind} {
+    global db buffer_index
+    set buffer [new_cell [$db findMaster $master] "${kind}_$buffer_index" $x $y]
+    [$buffer findITerm Y] connect [new_net "clknet_${kind}_$buffer_index"]
+    incr buffer_index
+    return $buffer
+}
+proc copy_gate {gate index} {
+    set copy [new_cell [$gate getMaster] "[$gate getName]_copy$index" 0 0]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$copy findITerm GCLK] connect [new_net "[[output_net $gate] getName]_copy$index"]
+    return $copy
+}
+proc move_cell {inst x y} {
+    lassign [clear_spot $x $y] x y
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch $kept
+}
+
+# a buffer at the centre of each group drives it; returns the buffers' inputs as items
+proc drive_groups {groups master kind} {
+    set inputs {}
+    foreach group $groups {
+        lassign [centre $group] x y
+        set buffer [new_buffer $master $x $y $kind]
+        foreach entry $group { reconnect [lindex $entry 0] [output_net $buffer] }
+        lappend inputs [list [$buffer findITerm A] $x $y]
+    }
+    return $inputs
+}
+
+# The TAP's clock tck gets its tree from the builder, on its own nets only: the port's net
+# and every net behind a gate or buffer on it that drives registers.
+set tck_nets {}
+set queue [list [[$block findBTerm tck] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set clocked 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lappend xs $x
-        lappend ys $y
-        dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" [list $iterm $x $y]
+        set inst [$iterm getInst]
+        if {[is_gate $inst] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend queue [output_net $inst]
+        }
+        if {[is_gate $inst] || [is_register $inst]} { set clocked 1 }
     }
-    if {![llength $xs]} continue
-    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$spread <= $tile} continue
+    if {$clocked} { lappend tck_nets [$net getName] }
+}
+clock_tree_synthesis -clk_nets $tck_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+puts "clock tree: tck built by the builder on [llength $tck_nets] nets"
 
-    # the gate itself keeps the fullest tile
-    set order [lsort -decreasing -integer -index 1 [lmap key [dict keys $tiles] { list $key [llength [dict get $tiles $key]] }]]
+# SRAM clock pins off their nets, to come back below buffers of their own
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [$inst getLocation] x y }
+        dict lappend macro_clocks [[$iterm getNet] getName] [list $iterm $x $y]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength [concat {*}[dict values $macro_clocks]]] macro clock pins taken off their nets"
+
+# Gates by kind
+#
+# Word gates drive a few registers alone. Every other gate (the lanes, the window buffer's
+# sides, the BIST collars, the sweeper) is a region gate, whose loads spread over much of
+# the core.
+set root_gate [$block findInst u_occ.u_root_or]
+set root_net [output_net $root_gate]
+set clk_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_gate $inst]} continue
+    lappend clk_gates $inst
+    foreach load [[output_net $inst] getITerms] {
+        if {![$load isOutputSignal] && [is_gate [$load getInst]]} { lappend clk_gates [$load getInst] }
+    }
+}
+set word_loads 16
+set word_gates {}
+set region_gates {}
+foreach inst [lsort -unique $clk_gates] {
+    set net [output_net $inst]
+    if {$net eq ""} continue
+    set word [expr {![dict exists $macro_clocks [$net getName]] && [llength [$net getITerms]] <= $word_loads + 1}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![is_register [$iterm getInst]]} { set word 0 }
+    }
+    if {$word} { lappend word_gates $inst } else { lappend region_gates $inst }
+}
+
+# In place of the sizes above, word gates take ICGx4, which has the clock pin of ICGx2 and
+# drives 12 flops in 31 ps against 37, and region gates take ICGx8DC, since each of their
+# copies drives up to eight word gates.
+foreach {gates master} [list $word_gates ICGx4_ASAP7_75t_SL $region_gates ICGx8DC_ASAP7_75t_SL] {
+    foreach inst $gates {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $master]
+        $inst setDoNotTouch $kept
+    }
+}
+
+# a word gate gets a copy for each 25 um tile of its loads beyond the first, each at its
+# loads' centre
+set tile [expr {round(25.0 * $dbu)}]
+set copies 0
+foreach gate $word_gates {
+    set tiles {}
+    foreach iterm [[output_net $gate] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set entry [item $iterm]
+        dict lappend tiles "[expr {[lindex $entry 1] / $tile}],[expr {[lindex $entry 2] / $tile}]" $entry
+    }
+    set groups [lmap key [dict keys $tiles] { dict get $tiles $key }]
+    set groups [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $groups]
     set index 0
-    foreach tile_entry $order {
-        set members [dict get $tiles [lindex $tile_entry 0]]
+    foreach group $groups {
         if {$index == 0} {
             set copy $gate
         } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-            foreach iterm [$gate getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-                }
-            }
-            set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
-            $copy_net setSigType CLOCK
-            dict lappend copy_nets [$net getName] [$copy_net getName]
-            [$copy findITerm GCLK] connect $copy_net
-            foreach member $members {
-                set iterm [lindex $member 0]
-                set load [$iterm getInst]
-                set kept [$load isDoNotTouch]
-                $load setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $copy_net
-                $load setDoNotTouch $kept
-            }
+            set copy [copy_gate $gate $index]
+            foreach entry $group { reconnect [lindex $entry 0] [output_net $copy] }
             incr copies
         }
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
-        }
-        $copy setDoNotTouch 0
-        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $copy setPlacementStatus PLACED
-        $copy setDoNotTouch 1
+        move_cell $copy {*}[centre $group]
         incr index
     }
 }
-puts "clock tree: $copies copies of clock gates"
-detailed_placement
+puts "clock tree: [llength $word_gates] word gates with $copies copies, [llength $region_gates] region gates"
 
-# The clock controller's own registers count the capture pulses on the raw clock and feed
-# the enable of its gate, which sits at the root. Balanced with the core they would launch
-# some 500 ps after the gate samples, so they stay off the tree and on the clk net.
-set raw_clock [[$block findBTerm clk] getNet]
-set controller_pins {}
-foreach iterm [$raw_clock getITerms] {
-    set inst [$iterm getInst]
-    if {[string first u_occ. [$inst getName]] == 0 && [[$inst getMaster] isSequential]
-            && ![string match ICG* [[$inst getMaster] getName]]} {
-        lappend controller_pins $iterm
-    }
-}
-foreach iterm $controller_pins {
-    $iterm disconnect
-}
-puts "clock tree: [llength $controller_pins] clock controller registers kept off the tree"
-
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-
-foreach iterm $controller_pins {
-    $iterm connect $raw_clock
-}
-
-# The root buffer at the port drives only the controller's gate. Sign-off wants a buffer at
-# every port that switches, and the large root buffer took 32 ps with the port's slower edge
-# into its input, so a small one takes its place.
-set controller_gate [$block findInst u_occ.u_clk_gate.u_icg]
-set root_buffer [[[[$controller_gate findITerm CLK] getNet] getFirstOutput] getInst]
-if {[regexp {^BUF} [[$root_buffer getMaster] getName]]} {
-    $root_buffer swapMaster [$db findMaster $clock_port_buffer]
-}
-
-# Leaf buffers below a clock net: those that drive a register, found through the tree's
-# buffers and inverters but not through a clock gate.
-proc leaf_drivers {net} {
+# Leaf stage: the registers of the root net and of each region gate in groups of 16 within
+# 20 um (width plus height) under leaf buffers, each SRAM clock pin under a buffer of its
+# own, and the word gates
+set domains [concat [list $root_net] [lmap gate $region_gates { output_net $gate }]]
+set leaf_size 16
+set leaf_span [expr {round(20.0 * $dbu)}]
+set leaf_buffer BUFx6f_ASAP7_75t_SL
+set leaf_cells {}
+foreach net $domains {
+    set registers {}
     set leaves {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set register 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV)} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                }
-            } elseif {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
-                set register 1
-            }
-        }
-        if {$register} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
-            }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] in $region_gates} continue
+        if {[is_register [$iterm getInst]]} {
+            lappend registers [item $iterm]
+        } else {
+            lappend leaves [item $iterm]
         }
     }
-    return $leaves
+    if {[llength $registers]} {
+        lappend leaves {*}[drive_groups [split_groups $registers $leaf_size $leaf_span] $leaf_buffer clkleaf]
+    }
+    if {[dict exists $macro_clocks [$net getName]]} {
+        foreach entry [dict get $macro_clocks [$net getName]] {
+            lassign $entry iterm x y
+            set buffer [new_buffer $macro_clock_buffer $x $y clkmacro]
+            $iterm connect [output_net $buffer]
+            lappend leaves [list [$buffer findITerm A] $x $y]
+        }
+    }
+    foreach entry $leaves { reconnect [lindex $entry 0] $net }
+    dict set leaf_cells [$net getName] $leaves
 }
 
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set index 0
-foreach entry $macro_clocks {
-    lassign $entry iterm name
-    set net [$block findNet $name]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] pin_x pin_y
-    }
-    set best ""
-    set best_distance inf
-    set leaves [leaf_drivers $net]
-    if {[dict exists $copy_nets $name]} {
-        foreach copy_net [dict get $copy_nets $name] {
-            lappend leaves {*}[leaf_drivers [$block findNet $copy_net]]
-        }
-    }
-    foreach leaf $leaves {
-        if {![regexp {^(BUF|INV)} [[$leaf getMaster] getName]]} continue
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        $iterm connect $net
-        puts "clock tree: [string map {\\ ""} [[$iterm getInst] getName]] back on $name, which has no leaf buffer"
+# Branch stage: a stage buffer over each group of the root net's leaf cells, and a copy of a
+# region gate over each group of its own, so that every register passes two cells below a tap.
+set branch_size 8
+set branch_span [expr {round(40.0 * $dbu)}]
+set stage_buffer BUFx12f_ASAP7_75t_SL
+set branch_cells {}
+foreach net $domains {
+    set groups [split_groups [dict get $leaf_cells [$net getName]] $branch_size $branch_span]
+    if {$net eq $root_net} {
+        lappend branch_cells {*}[drive_groups $groups $stage_buffer clkstage]
         continue
     }
-    set feed [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
-    set buffer_net [odb::dbNet_create $block "clknet_macro_$index"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s/%s fed beside %s, %.1f um away" [string map {\\ ""} [[$iterm getInst] getName]] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-    incr index
+    set gate [[$net getFirstOutput] getInst]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [copy_gate $gate $index]
+            foreach entry $group { reconnect [lindex $entry 0] [output_net $copy] }
+        }
+        lassign [centre $group] x y
+        move_cell $copy $x $y
+        lappend branch_cells [list [$copy findITerm CLK] $x $y]
+        incr index
+    }
 }
+puts "clock tree: [llength $branch_cells] branch cells"
+
+# Trunk
+#
+# A root buffer beside the controller's OR drives a tree that quarters the box of the branch
+# cells at every level, three times, down to taps over boxes of about 43 x 32 um that drive
+# up to eight branch cells each. The node of a box stands at its point nearest to the node
+# above, so that every path from the root runs straight towards its sinks and the farthest
+# ones come no later than the way there takes. Every quarter gets a buffer of its own at
+# its parent's node, so no cell drives more than one branch. Longer branches get a
+# repeater every 150 um: the router takes them to M6 and M7, where a routed trial read
+# 34 ps for 134 um and 72 ps for 160 um with four loads at the end.
+set levels 3
+set repeat [expr {round(150.0 * $dbu)}]
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set tap_size 8
+set tap_span [expr {round(40.0 * $dbu)}]
+proc run_to {net from_x from_y to_x to_y} {
+    global repeat trunk_buffer
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {$length / $repeat}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$step * $length / ($count + 1)}]
+        set dx [expr {min($along, abs($to_x - $from_x))}]
+        set dy [expr {$along - $dx}]
+        set buffer [new_buffer $trunk_buffer [expr {$from_x + ($to_x >= $from_x ? $dx : -$dx)}] \
+            [expr {$from_y + ($to_y >= $from_y ? $dy : -$dy)}] clktrunk]
+        reconnect [$buffer findITerm A] $net
+        set net [output_net $buffer]
+    }
+    return $net
+}
+proc quarter_tree {net from_x from_y box loads level} {
+    global trunk_buffer tap_buffer tap_size tap_span
+    lassign $box x0 y0 x1 y1
+    set mid_x [expr {($x0 + $x1) / 2}]
+    set mid_y [expr {($y0 + $y1) / 2}]
+    if {$level == 0} {
+        lassign [clear_spot {*}[centre $loads]] x y
+        set net [run_to $net $from_x $from_y $x $y]
+        foreach group [split_groups $loads $tap_size $tap_span] {
+            set tap [new_buffer $tap_buffer {*}[centre $group] clktap]
+            reconnect [$tap findITerm A] $net
+            foreach entry $group { reconnect [lindex $entry 0] [output_net $tap] }
+        }
+        return
+    }
+    lassign [clear_spot [expr {min(max($from_x, $x0), $x1)}] [expr {min(max($from_y, $y0), $y1)}]] x y
+    set net [run_to $net $from_x $from_y $x $y]
+    set quarters {}
+    foreach entry $loads {
+        dict lappend quarters "[expr {[lindex $entry 1] >= $mid_x}] [expr {[lindex $entry 2] >= $mid_y}]" $entry
+    }
+    dict for {key part} $quarters {
+        lassign $key east north
+        set quarter [list [expr {$east ? $mid_x : $x0}] [expr {$north ? $mid_y : $y0}] \
+            [expr {$east ? $x1 : $mid_x}] [expr {$north ? $y1 : $mid_y}]]
+        set branch [new_buffer $trunk_buffer $x $y clktrunk]
+        reconnect [$branch findITerm A] $net
+        lappend ::quarter_buffers [list $level [$branch findITerm A] $x $y $part]
+        quarter_tree [output_net $branch] $x $y $quarter $part [expr {$level - 1}]
+    }
+}
+foreach entry $branch_cells { reconnect [lindex $entry 0] "" }
+set xs [lmap entry $branch_cells { lindex $entry 1 }]
+set ys [lmap entry $branch_cells { lindex $entry 2 }]
+set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set quarter_buffers {}
+lassign [$root_gate getLocation] root_x root_y
+set root_buffer [new_buffer $clock_root_buffer $root_x $root_y clktrunk]
+reconnect [$root_buffer findITerm A] $root_net
+quarter_tree [output_net $root_buffer] $root_x $root_y $box $branch_cells $levels
+puts "clock tree: [llength $clock_cells] cells placed"
+
+detailed_placement
+
+# Sign-off asks for a buffer at every port that switches, so the controller's gate gets one.
+set controller_gate [$block findInst u_occ.u_clk_gate.u_icg]
+set port_buffer [new_buffer $clock_port_buffer {*}[$controller_gate getLocation] clkport]
+reconnect [$port_buffer findITerm A] [[$controller_gate findITerm CLK] getNet]
+reconnect [$controller_gate findITerm CLK] [output_net $port_buffer]
+detailed_placement
+
+# Delay buffers
+#
+# Near the root the tree is fast, so its early parts get chains of BUFx12f (about 20 ps
+# each) that fill their gap to the latest sink of all. A quarter's buffer takes what all the
+# branch cells below it lack, from the top level down, then each branch cell what it still
+# lacks, in two rounds. Counts are rounded down, so that no chain sets a new latest sink,
+# and a last round adds one more ahead of each branch cell where 14 ps or more are left.
+#
+# The gaps are filled to 15 ps short of the latest sink. Routed, the far paths, which are
+# mostly wire, came out some 20 ps earlier than this estimate had them, while the padded
+# paths near the root matched it and set the insertion. BUFx12f loses the least of its
+# delay at FF (0.61 of SS, against 0.56 for BUFx2), where the wire of the far paths does
+# not get faster: with BUFx2 the skew read 39 ps at SS and 61 ps at FF on the estimate,
+# with BUFx12f 32 and 43 ps.
+proc latest_below {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_register $inst]} {
+        set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} { return "" }
+        return $arrival
+    }
+    set latest ""
+    set net [output_net $inst]
+    if {$net eq ""} { return "" }
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set arrival [latest_below $load]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
+    }
+    return $latest
+}
+proc delay_ahead {iterm x y count} {
+    global delay_buffer
+    for {} {$count > 0} {incr count -1} {
+        set buffer [new_buffer $delay_buffer $x $y clkdelay]
+        reconnect [$buffer findITerm A] [$iterm getNet]
+        reconnect $iterm [output_net $buffer]
+    }
+}
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+set delay_buffer BUFx12f_ASAP7_75t_SL
+set delay_step 20
+set delay_short 15
+set rounds {}
+for {set level $levels} {$level > 0} {incr level -1} { lappend rounds $level }
+lappend rounds branch branch last
+foreach round $rounds {
+    estimate_parasitics -placement
+    set ends {}
+    foreach entry $branch_cells { dict set ends [lindex $entry 0] [latest_below [lindex $entry 0]] }
+    set latest [tcl::mathfunc::max {*}[lmap end [dict values $ends] { if {$end eq ""} continue; set end }]]
+    set delays 0
+    if {[string is integer $round]} {
+        foreach quarter $quarter_buffers {
+            lassign $quarter level iterm x y part
+            if {$level != $round} continue
+            set gaps [lmap entry $part { set end [dict get $ends [lindex $entry 0]]; if {$end eq ""} continue; expr {$latest - $delay_short - $end} }]
+            if {![llength $gaps]} continue
+            set count [expr {max(0, int([tcl::mathfunc::min {*}$gaps] / $delay_step))}]
+            delay_ahead $iterm $x $y $count
+            incr delays $count
+        }
+    } else {
+        foreach entry $branch_cells {
+            set end [dict get $ends [lindex $entry 0]]
+            if {$end eq ""} continue
+            set gap [expr {$latest - $delay_short - $end}]
+            set count [expr {$round eq "last" ? ($gap >= 14) : max(0, int($gap / $delay_step))}]
+            delay_ahead {*}$entry $count
+            incr delays $count
+        }
+    }
+    detailed_placement
+    puts [format "clock tree: delay round %s, %d buffers, latest sink %.1f ps" $round $delays $latest]
+}
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
 
 # Scan chains again, now with a lockup latch between tree branches too, and the latches placed.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
-set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
