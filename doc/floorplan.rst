@@ -172,12 +172,14 @@ at LANES = 4 (core 387.72 x 290.79 um) gives *L* = 619 um and about 397 ps,
 17 ps over the limit, so the design must shrink or the trunk must be faster
 than 0.45 ps/um.
 
-The built tree does not follow this budget yet. The tree builder makes a
-binary tree of 15 to 18 buffer levels and puts the gates below its levels
-rather than at its taps. With SLVT buffers and faster gates on the clock path
-the final layout reads 481 ps of insertion at SS (run 8 in ``runs/``), 101 ps
-over the limit. Meeting the budget needs a trunk of our own with few levels,
-as planned here.
+The flow builds this tree itself (run 13 in ``runs/``). A trunk of three
+levels of quarters, with a repeater every 150 um, ends in taps, and below
+each tap a region gate copy or a stage buffer drives the word gates and leaf
+buffers of its registers. The router does not keep a double-width rule in
+this kit, so the trunk runs at single width on M6 and M7. The final layout
+reads 384 ps of insertion at SS, 4 ps over the limit. The 40 ps of the root
+are about 80 ps there, since the port's buffer, the controller's gate and
+its OR come first, and the last buffer and gates take about 85 ps.
 
 Clock gates sit at the taps of the tree, where each replaces a buffer level
 rather than adding one, so gating costs nothing beyond the last-stage 60 ps.
