@@ -425,10 +425,17 @@ puts "clock tree: [llength $clock_cells] cells placed"
 detailed_placement
 
 # Sign-off asks for a buffer at every port that switches, so the controller's gate gets one.
+# The controller's own registers, which stay off the tree, move behind it as well, since
+# sign-off fails registers that the clock port drives with no tree between.
 set controller_gate [$block findInst u_occ.u_clk_gate.u_icg]
 set port_buffer [new_buffer $clock_port_buffer {*}[$controller_gate getLocation] clkport]
-reconnect [$port_buffer findITerm A] [[$controller_gate findITerm CLK] getNet]
-reconnect [$controller_gate findITerm CLK] [output_net $port_buffer]
+set raw_net [[$controller_gate findITerm CLK] getNet]
+reconnect [$port_buffer findITerm A] $raw_net
+foreach iterm [$raw_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+        reconnect $iterm [output_net $port_buffer]
+    }
+}
 detailed_placement
 
 # Delay buffers
