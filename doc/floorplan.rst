@@ -177,7 +177,7 @@ levels of quarters, with a repeater every 150 um, ends in taps, and below
 each tap a region gate copy or a stage buffer drives the word gates and leaf
 buffers of its registers. The router does not keep a double-width rule in
 this kit, so the trunk runs at single width on M6 and M7. The final layout
-reads 384 ps of insertion at SS, 4 ps over the limit. The 40 ps of the root
+reads 374 ps of insertion at SS, within the limit. The 40 ps of the root
 are about 80 ps there, since the port's buffer, the controller's gate and
 its OR come first, and the last buffer and gates take about 85 ps.
 

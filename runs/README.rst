@@ -29,7 +29,7 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 10     ``2283771``   2      ECO         107,845   +4.8       0             +8.0    236       0               51,500
 11     ``cb82e35``   2      ECO         107,845   +6.3       0             +7.5    241       0               51,500
 12     ``ad3669c``   2      ECO         107,845   +5.3       0             +7.4    252       0               51,500
-13     ``dbe658c``   2      ECO         107,845   +5.0       0             +8.1    258       0               51,500
+13     ``25eee8c``   2      ECO         107,845   +2.0       0             +8.0    249       0               51,500
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
 Run 13 is the design of record. Run 10 changed only the clock tree stage

@@ -1,7 +1,7 @@
 Clock tree of our own
 =====================
 
-Run 13 (commit ``dbe658c``) takes run 12's placement through a new clock
+Run 13 (commit ``25eee8c``) takes run 12's placement through a new clock
 tree stage to the ECO. ``flow/cts.tcl`` now builds the tree of ``clk``
 itself, and the tree builder only builds the TAP's ``tck``. The trials
 behind it ran at four threads on run 11's placement, which is the same as
@@ -27,7 +27,7 @@ of few levels:
   and each SRAM clock pin gets a BUFx12f of its own.
 * Branch stage. Up to eight leaf cells within 40 um hang on a stage buffer
   (root net) or on a copy of their region gate (lanes, window-buffer sides,
-  BIST, sweeper), which is ICGx8DC. The trial run had 679 branch cells.
+  BIST, sweeper), which is ICGx8DC. Run 13 has 679 branch cells.
 * Trunk. A BUFx16f beside the controller's OR drives a tree that quarters
   the box of the branch cells three times, down to taps of up to eight
   branch cells. Each quarter gets its own buffer, and a branch longer than
@@ -45,34 +45,49 @@ Results
 Own checks and the flow's reports, routed, both runs from the same
 placement::
 
-   FAIL insertion slow         383.6 ps from clk at u_winbuf.g_macro[4].u_wrap.macro_data[42]$_DFF_P_/CLK, limit 380 ps
-   PASS skew slow              52.7 ps over 33141 sinks (26 macro pins), limit 60 ps
-   PASS insertion fast         273.0 ps from clk at u_winbuf.g_macro[4].u_wrap.macro_data[42]$_DFF_P_/CLK, limit 380 ps
-   PASS skew fast              51.2 ps over 33141 sinks (26 macro pins), limit 60 ps
+   PASS insertion slow         373.7 ps from clk at u_winbuf.g_macro[4].u_wrap.macro_data[9]$_DFF_P_/CLK, limit 380 ps
+   PASS skew slow              50.1 ps over 33141 sinks (26 macro pins), limit 60 ps
+   PASS insertion fast         266.6 ps from clk at u_winbuf.g_macro[0].u_wrap.macro_data[94]$_DFF_P_/CLK, limit 380 ps
+   PASS skew fast              47.8 ps over 33141 sinks (26 macro pins), limit 60 ps
 
 ==========================  ===============  ===============
 figure                      run 12           run 13
 ==========================  ===============  ===============
-insertion, SS / FF          440.6 / 287.1    383.6 / 273.0
-skew, SS / FF               45.1 / 36.1      52.7 / 51.2
-cts setup (SS)              -42.4 ps         +4.0 ps
-eco setup (SS)              +5.3 ps          +5.0 ps
-eco hold (FF)               +7.4 ps          +8.1 ps
-shift setup (SS)            +392.3 ps        +376.8 ps
-global-route overflow       252 tracks       258 tracks
+insertion, SS / FF          440.6 / 287.1    373.7 / 266.6
+skew, SS / FF               45.1 / 36.1      50.1 / 47.8
+cts setup (SS)              -42.4 ps         +2.6 ps
+eco setup (SS)              +5.3 ps          +2.0 ps
+eco hold (FF)               +7.4 ps          +8.0 ps
+shift setup (SS)            +392.3 ps        +282.6 ps
+global-route overflow       252 tracks       249 tracks
 router violations           0                0
-SLVT share                  17.2%            16.2%
-hold-buffer area            4.83%            5.55%
-utilization, routed         68.0%            68.9%
-cells after routing         154,016          157,920
+SLVT share                  17.2%            17.3%
+hold-buffer area            4.83%            5.56%
+utilization, routed         68.0%            68.7%
+cells after routing         154,016          155,321
 ==========================  ===============  ===============
 
-Insertion falls by 57 ps and still misses 380 ps by 3.6 ps. In the trial
-run at four threads (385.2 ps) only 243 of the 33,141 sinks lay at 380 ps or
-later. The latest is a register of the window buffer's west side at (23, 45),
-about 500 um of wire from the root. In the trial run its path read root
-buffer 82 ps, centre node 196 ps, quarter node 252 ps, tap 301 ps, region
-gate 336 ps, leaf buffer 360 ps, register 385 ps.
+Insertion falls by 67 ps and meets the 380 ps limit with 6.3 ps to spare.
+The latest sinks are registers of the window buffer's west side, about
+500 um of wire from the root. In the trial run at four threads (385.2 ps)
+the path to one of them at (23, 45) read root buffer 82 ps, centre node
+196 ps, quarter node 252 ps, tap 301 ps, region gate 336 ps, leaf buffer
+360 ps, register 385 ps.
+
+The first build of run 13 (commit ``dbe658c``) read 383.6 ps. It left the
+clock controller's four registers on the port's own net, and sign-off's
+clock check on run 12 failed them ("clk: drives 4 registers with no tree
+between", in every mode). Commit ``25eee8c`` moves them behind the port's
+buffer with the controller's gate, and the tree of that build came out
+10 ps faster. We did not trace why.
+
+Sign-off on run 13 (:doc:`whole_signoff`) found two new misses. The
+drop analysis reads 3.01% on VDD and 3.32% on VSS, against 2.4%, at the
+delay-buffer chains near the root, which switch every cycle in a small area;
+run 12 read 1.79% and 1.72%. Setup misses by 0.19 ps on one window input in
+capture mode, against a port budget that follows the new arrival at its
+reference register. Smaller delay cells, or chains spread along their
+branches, should take the drop back; that was not tried.
 
 What failed or went unchecked
 -----------------------------

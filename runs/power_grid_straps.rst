@@ -1,5 +1,5 @@
 Run 12: every M9 strap under the bumps
-=====================================
+======================================
 
 Sign-off's drop analysis on run 11 stopped on VDD::
 

@@ -1,9 +1,101 @@
-Whole sign-off runs on runs 10 and 11
-=====================================
+Whole sign-off runs
+===================
 
-``signoff run signoff/sfu.toml -j 5 --record`` ran whole on the routed design
-of run 10 (commit ``87834fd``), and again on run 11 (commit ``97d8800``,
-``-D flow=build/flow11``).
+``signoff run signoff/sfu.toml --record`` ran whole on the routed design of
+run 12 (commit ``7ecde4a``, ``-j 8``), and ended. Earlier runs on run 10
+(commit ``87834fd``) and run 11 (commit ``97d8800``), both at ``-j 5``, were
+stopped before they ended.
+
+Run 12
+------
+
+The run took 3 h 28 min and ended with::
+
+    SIGNOFF FAIL sfu (not signed off): 26 passed; failed: clocks; open: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========  =======  ==========================================================
+check        verdict  notes
+===========  =======  ==========================================================
+lock         PASS
+size         PASS
+design       PASS
+structure    PASS     3,746 lockup latches and 56 unread input bits listed
+bench        PASS     twelve runs; 499 pixels per 1,000 cycles at two lanes,
+                      BIST 5,236 cycles
+coverage     PASS     99.79% of lines, 99.30% of branches
+mutants      PASS     30 of 30, and 19 of 20 control mutants (109 survives)
+gatesim      PASS     24 of 24
+placement    PASS
+crossings    OPEN     11 of 12; reset/rst_n on its ``tool:`` row
+grid         PASS
+lvs          PASS
+equiv        PASS     final netlist against the synthesized one
+rtl          PASS     732 of 98,666 compare points rest on random cycles
+power        PASS     142.3 mW
+drc          PASS     on 182 of the die's 910 windows
+macros       PASS
+ir           PASS     VDD 1.79%, VSS 1.72% (:doc:`power_grid_straps`)
+parasitics   PASS
+electrical   PASS     25 of 25
+slack        PASS     setup +1.0 ps (capture, SS), hold +7.2 ps (FF)
+corners      PASS
+clocks       FAIL     28 of 32: "clk: drives 4 registers with no tree
+                      between" in every mode; port skew and clock slew pass
+sdc          PASS
+constrained  PASS
+exceptions   PASS     23 exceptions
+routing      PASS
+goals        PASS     249.5 pixels per 1,000 cycles per lane against 245
+===========  =======  ==========================================================
+
+The four registers are the clock controller's capture synchronizer and
+pulse counter, which the tree stage kept on the port's own net beside the
+controller's gate. Run 13 moves them behind the port's buffer
+(commit ``25eee8c``); sign-off's clock check on run 13 is below. The four
+timing audits (one a mode, at SS, single-threaded) took about an hour each
+and ran two at a time, so sdc, constrained and exceptions ended after
+3 h 14 min. The run wrote its figures to ``runs/signoff.csv``; record had no
+earlier figures to compare.
+
+Run 13 (checks again, ``--only``)
+---------------------------------
+
+Sign-off's layout, timing, electrical, gate-level and drop checks ran again
+on run 13 (``--only``, ``-j 5``, with the tree stage of commit ``25eee8c``).
+Bench, coverage, mutants, rtl, sdc, constrained, exceptions and goals were
+left out, since the tree changes none of them.
+
+===========  =======  ==========================================================
+check        verdict  notes
+===========  =======  ==========================================================
+structure    PASS
+placement    PASS
+lvs          PASS
+crossings    OPEN     11 of 12; reset/rst_n on its ``tool:`` row
+equiv        PASS
+gatesim      PASS     24 of 24
+grid         PASS
+power        PASS
+macros       PASS
+drc          PASS     on the windows it samples
+parasitics   PASS
+electrical   PASS     25 of 25
+corners      PASS
+slack        FAIL     83 of 84: setup -0.19 ps in capture at SS, win_tdata[510]
+                      to u_winbuf.port_fields[462]; hold +7.9 ps at FF
+ir           FAIL     VDD 3.01% (21.1 mV), VSS 3.32% (23.2 mV) at
+                      clkdelay_2003 (267.5, 192.0), against 2.4%
+clocks       --       not ended: it waits for the four timing audits
+routing      --       not ended
+===========  =======  ==========================================================
+
+The drop has moved to the root of the new tree, where 910 BUFx12f delay
+buffers stand in chains close together and switch every cycle. The slack
+miss is an input budget: the port budgets follow the arrival at their
+reference register, and the new tree changed it. Both items stand in
+``signoff/pending``. In the final netlist of run 13 the clock port drives
+the port's buffer alone, which is what the failing clock item of run 12
+asked for; sign-off has not yet judged it.
 
 Run 10
 ------
