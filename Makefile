@@ -115,8 +115,9 @@ $(FLOW)/droute/sfu.odb: $(FLOW)/droute/inputs.md5
 	$(call report_timing,droute)
 
 # ECO rounds on the routed design, one for each mode named, each from the last. The shift
-# round repairs the hold of the chains alone (see flow/eco.tcl).
-ECO_MODES := func shift
+# round repairs the hold of the chains alone (see flow/eco.tcl). Capture mode has a round of
+# its own, since its launch clocks differ from func's and sign-off judges its setup apart.
+ECO_MODES := func capture shift
 eco: $(FLOW)/eco/sfu.odb
 $(FLOW)/eco/inputs.md5: flow/eco.tcl flow/report_modes.tcl $(SETTINGS) $(SDC) $(FLOW)/droute/sfu.odb FORCE
 	@mkdir -p $(@D); $(stamp)

@@ -100,9 +100,13 @@ proc split_groups {items size span} {
 }
 
 # A spot inside a macro or its halo moves to the nearest edge, so that legalizing moves no
-# cell of the tree across a macro.
+# cell of the tree across a macro. The edge lies one M5 strap pitch (5.4 um, see the power
+# grid) and 1.1 um past the halo: the strap over a halo meets no row, so the rails within the
+# first pitch beside a macro are fed from one side only, and on run 13 the tree's nodes moved
+# there (1 um past the halo) read the block's worst drop, 3.0 and 3.3% against 2.4% beside
+# the banks, against at most 2.0% elsewhere.
 set macro_boxes {}
-set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+set clearance [expr {round(($macro_halo + 6.5) * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -380,8 +384,11 @@ proc run_to {net from_x from_y to_x to_y} {
     }
     return $net
 }
+# A node's quarter buffers, and the delay chains ahead of them, stand 1.5 um apart towards
+# their quarters, not stacked on one spot, which spreads their current over more rails.
+set node_spread [expr {round(1.5 * $dbu)}]
 proc quarter_tree {net from_x from_y box loads level} {
-    global trunk_buffer tap_buffer tap_size tap_span
+    global trunk_buffer tap_buffer tap_size tap_span node_spread
     lassign $box x0 y0 x1 y1
     set mid_x [expr {($x0 + $x1) / 2}]
     set mid_y [expr {($y0 + $y1) / 2}]
@@ -405,10 +412,12 @@ proc quarter_tree {net from_x from_y box loads level} {
         lassign $key east north
         set quarter [list [expr {$east ? $mid_x : $x0}] [expr {$north ? $mid_y : $y0}] \
             [expr {$east ? $x1 : $mid_x}] [expr {$north ? $y1 : $mid_y}]]
-        set branch [new_buffer $trunk_buffer $x $y clktrunk]
+        set branch_x [expr {$x + ($east ? $node_spread : -$node_spread)}]
+        set branch_y [expr {$y + ($north ? $node_spread : -$node_spread)}]
+        set branch [new_buffer $trunk_buffer $branch_x $branch_y clktrunk]
         reconnect [$branch findITerm A] $net
-        lappend ::quarter_buffers [list $level [$branch findITerm A] $x $y $part]
-        quarter_tree [output_net $branch] $x $y $quarter $part [expr {$level - 1}]
+        lappend ::quarter_buffers [list $level [$branch findITerm A] $branch_x $branch_y $part]
+        quarter_tree [output_net $branch] $branch_x $branch_y $quarter $part [expr {$level - 1}]
     }
 }
 foreach entry $branch_cells { reconnect [lindex $entry 0] "" }

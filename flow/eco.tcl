@@ -65,7 +65,9 @@ if {$mode eq "shift"} {
     dict for {port value} $held_pins {
         set_case_analysis $value [get_ports $port]
     }
-    repair_timing -setup
+    # Setup is repaired to 5 ps past zero: on run 13 the flow read +2.0 ps in capture mode
+    # where sign-off read -0.19 ps on a window input against its port budget.
+    repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
