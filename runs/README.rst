@@ -30,9 +30,10 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 11     ``cb82e35``   2      ECO         107,845   +6.3       0             +7.5    241       0               51,500
 12     ``ad3669c``   2      ECO         107,845   +5.3       0             +7.4    252       0               51,500
 13     ``25eee8c``   2      ECO         107,845   +2.0       0             +8.0    249       0               51,500
+14     ``a9944e1``   2      ECO         107,845   +6.2       0             +8.5    203       0               51,500
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
-Run 13 is the design of record. Run 10 changed only the clock tree stage
+Run 14 is the design of record. Run 10 changed only the clock tree stage
 from run 9; it was first made on a branch (commit ``2114d6a``) and rebuilt
 from an empty build folder at commit ``2283771``, with the same figures.
 Run 11 times the port budgets as sign-off does, keeps a buffer at the clock
@@ -40,12 +41,14 @@ port and keeps the BIST select synchronizer's stages together in its chain.
 Run 12 keeps every M9 strap under the bumps, so that sign-off's drop
 analysis can run, and carries the whole sign-off run. Run 13 builds the tree
 of ``clk`` with the flow's own script from run 12's placement.
+Run 14 keeps the tree's nodes clear of the one-sided rails beside macros
+and adds a capture round to the ECO (:doc:`node_spacing`).
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`,
 :doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`,
 :doc:`port_reference`, :doc:`tree_trials`, :doc:`whole_signoff`,
-:doc:`power_grid_straps`, :doc:`clock_trunk`.
+:doc:`power_grid_straps`, :doc:`clock_trunk`, :doc:`node_spacing`.
 
 Equivalence
 -----------
