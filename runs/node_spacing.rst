@@ -104,6 +104,23 @@ against the flow's view, and the last net of this one, a BUFx2 driving
 next step is an ECO round that prices the port budgets about 10 ps later
 than the flow's estimate; it was not run.
 
+The same run, later checks::
+
+   PASS  power        3 of 3 items passed, 5892 s
+   PASS  clocks       32 of 32 items passed, 9306 s
+   FAIL  ir           1 of 3 items passed, 9559 s
+         fail pending/drop/VDD: nothing fails under the pending row sfu:ir:drop/VDD: remove the row
+         fail drop/VSS: 2.4529 % (at most 2.4), 17.2 mV at clkdelay_2041 (322.974, 256.5)
+
+The drop falls from 3.01% to 2.34% on VDD, which passes, and from 3.32% to
+2.45% on VSS, which still misses. The worst VDD pins are again at a node
+beside bank 4 (267.5, 253.5). The worst VSS pins, 30 over the limit, are a
+delay chain in the top row at x = 323.0, 1.4 um from the row's end beside
+bank 7. The channels between banks are 14 um wide, so a spot there cannot
+stand 6.5 um past both halos, and a quarter buffer's 1.5 um step can take
+it back towards a macro. Spots in a channel at its centre, or straps at the
+halos' edges, are the next step; neither was run.
+
 What failed or went unchecked
 -----------------------------
 
