@@ -131,6 +131,77 @@ proc clear_spot {x y} {
     return [list $x $y]
 }
 
+# Rail stubs. Rows end at a macro's halo, and the M5 straps over a halo meet no row, so the
+# rails between a row's last strap of a net and the halo are fed from one side only. On
+# run 14 sign-off's worst drop, 2.45% on VSS against 2.4%, and the worst on VDD, 2.34%,
+# were delay buffers of the tree on such stubs, 1 to 3 um from the strap in the 14 um
+# channels between banks, while the same rows between two straps read 1.9%. After each
+# legalization, a tree cell that stands on a stub of either net moves along its row to
+# the nearest place between two straps of both nets, or at the strap of a net that has
+# only one in that row, where its row has such a place.
+set rail_straps {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            dict lappend rail_straps $supply [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+        }
+    }
+}
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+proc clear_stubs {} {
+    global clock_cells rail_straps row_spans block
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set moved 0
+    foreach inst $clock_cells {
+        lassign [$inst getLocation] x y
+        if {![dict exists $row_spans $y]} continue
+        set width [[$inst getMaster] getWidth]
+        foreach span [dict get $row_spans $y] {
+            lassign $span row_x0 row_x1 row_y1
+            if {$x < $row_x0 || $x + $width > $row_x1} continue
+            set low $row_x0
+            set high [expr {$row_x1 - $width}]
+            foreach supply {VDD VSS} {
+                set xs [lsort -integer [lmap strap [dict get $rail_straps $supply] {
+                    lassign $strap sx sy0 sy1
+                    if {$sx <= $row_x0 || $sx >= $row_x1 || $sy0 > $y || $sy1 < $row_y1} continue
+                    set sx
+                }]]
+                if {![llength $xs]} { set low 1; set high 0; break }
+                if {[llength $xs] == 1} {
+                    # one strap in the row: the cell stands at it
+                    set low [expr {max($low, [lindex $xs 0] - $width)}]
+                    set high [expr {min($high, [lindex $xs 0])}]
+                } else {
+                    set low [expr {max($low, [lindex $xs 0])}]
+                    set high [expr {min($high, [lindex $xs end] - $width)}]
+                }
+            }
+            set low [expr {$row_x0 + (($low - $row_x0 + $step - 1) / $step) * $step}]
+            set high [expr {$row_x0 + (($high - $row_x0) / $step) * $step}]
+            if {$low > $high || ($x >= $low && $x <= $high)} break
+            $inst setLocation [expr {$x < $low ? $low : $high}] $y
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
+proc legalize_tree {} {
+    detailed_placement
+    set moved [clear_stubs]
+    if {$moved} {
+        detailed_placement
+    }
+    puts "clock tree: $moved cells moved off rail stubs"
+}
+
 set clock_cells {}
 proc new_cell {master name x y} {
     global block clock_cells
@@ -431,7 +502,7 @@ reconnect [$root_buffer findITerm A] $root_net
 quarter_tree [output_net $root_buffer] $root_x $root_y $box $branch_cells $levels
 puts "clock tree: [llength $clock_cells] cells placed"
 
-detailed_placement
+legalize_tree
 
 # Sign-off asks for a buffer at every port that switches, so the controller's gate gets one.
 # The controller's own registers, which stay off the tree, move behind it as well, since
@@ -445,7 +516,7 @@ foreach iterm [$raw_net getITerms] {
         reconnect $iterm [output_net $port_buffer]
     }
 }
-detailed_placement
+legalize_tree
 
 # Delay buffers
 #
@@ -521,14 +592,14 @@ foreach round $rounds {
             incr delays $count
         }
     }
-    detailed_placement
+    legalize_tree
     puts [format "clock tree: delay round %s, %d buffers, latest sink %.1f ps" $round $delays $latest]
 }
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 
 # Scan chains again, now with a lockup latch between tree branches too, and the latches placed.
 source [file join [file dirname [info script]] scan_stitch.tcl]
-detailed_placement
+legalize_tree
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 read_sdc [dict get $sdc_files func]
@@ -540,7 +611,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 repair_timing -setup
-detailed_placement
+legalize_tree
 check_placement -verbose
 
 report_clock_skew -digits 1

@@ -22,6 +22,31 @@ read_constraints_again $mode {read_parasitics $source_stage}
 set block [ord::get_db_block]
 set report_dir [stage_dir eco]
 
+# The input ports' budgets count from the clock's mean arrival at the registers. Sign-off's
+# own extraction puts that reference later than the flow's: on run 14 at 360.3 ps at SS
+# against 350.5 ps, so that a window input which the flow repaired to +8.5 ps missed by
+# 2.1 ps there. For the repair only, each input's latest arrival against the core clock is
+# taken input_guard ps later than the constraints give it; the reports after the round read
+# the constraints as they are. The constraints are written out and their input delays read
+# back with the guard added, so that the budgets stay in the constraint files alone.
+set input_guard 15
+proc price_inputs_later {guard} {
+    set file [file join [stage_dir eco] guard_$::mode.sdc]
+    write_sdc $file
+    set text [open $file]
+    set count 0
+    foreach line [split [read $text] "\n"] {
+        if {![regexp {^set_input_delay (\S+) (-clock \[get_clocks \{(\S+)\}\] -max .*)$} $line -> delay rest clock]} continue
+        if {$clock eq "tck"} continue
+        eval set_input_delay [expr {$delay + $guard}] $rest
+        incr count
+    }
+    close $text
+    if {$count == 0} { error "eco: no input delay found to price $guard ps later" }
+    puts [format "eco %s: %d input delays priced %.0f ps later for the repair; setup WNS %.1f ps" \
+        $::mode $count $guard [worst_slack -max]]
+}
+
 # Pins and places of every net, to find the nets that the repair touches
 proc net_signatures {} {
     set signatures {}
@@ -65,6 +90,7 @@ if {$mode eq "shift"} {
     dict for {port value} $held_pins {
         set_case_analysis $value [get_ports $port]
     }
+    price_inputs_later $input_guard
     # Setup is repaired to 5 ps past zero: on run 13 the flow read +2.0 ps in capture mode
     # where sign-off read -0.19 ps on a window input against its port budget.
     repair_timing -setup -setup_margin 5
