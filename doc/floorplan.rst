@@ -111,7 +111,7 @@ The planned figures are the cell area at the start over the region. The
 placed ones are the cells after placement and repair over the rows of each
 region (north and south channels apart). Regions are not fences, so the
 placer spills logic from the depth gate and intake into the TAP and BIST
-region. We take about 60% local utilization after repair as the most a region
+region. About 60% local utilization after repair is taken as the most a region
 holds without congestion, which is why the band starts at 44% (design review
 finding 10 in :doc:`design_review`).
 
@@ -210,7 +210,7 @@ M1, M2    rails along the rows               0.018        0.27
 
 The limit is 3% static drop per rail at 1.25 times the power of sustained
 full-rate fusion. Static drop scales with current, so it is 2.4% at the
-workload's own power, which is the figure sign-off checks. We give 1.2%
+workload's own power, which is the figure sign-off checks. The budget gives 1.2%
 (8.4 mV of a 0.7 V rail) to the spread from the pads through M9 and M8, 0.6%
 to M7 to M5, and 0.6% to the rails and the vias below.
 

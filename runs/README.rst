@@ -74,8 +74,8 @@ budget (exit 2).
 The lane's four parts are now kept as units too (commit ``7edcef4``). The lane
 job sees them as boxes, and each part, and each parameter set of the queue,
 has a job of its own. The points that stayed open were in the blend, not in
-the match test. We synthesized the lane with all four parts flattened again,
-and both lane jobs stayed undecided after 300 s, with 178 compare points open
+the match test. With the lane synthesized with all four parts flattened again,
+both lane jobs stayed undecided after 300 s, with 178 compare points open
 in the blend's partial product ``u_blend.delta_low_high`` (bits 11 to 18) and
 in the append data. Synthesis drops the low ten bits of
 ``u_blend.delta_low_low``, because no carry leaves them in the rounding sum,
@@ -110,9 +110,9 @@ unproved. With the stages of its synthesis as hints, the checker used up its
 1,800 s budget in the search for a relation between the registers, with 2,110
 registers left without partner (exit 2 after 1,436 s). With a 3,600 s budget
 it stopped after 2,502 s with the same 2,110 registers and the same open
-points, so more time alone does not decide it. We also tried to close
-the chain through the unit proofs, by checking the flat netlist against the
-units netlist, and that job ended undecided after 803 s. Pairing the registers
+points, so more time alone does not decide it. A check of the flat netlist
+against the units netlist, to close the chain through the unit proofs,
+ended undecided after 803 s. Pairing the registers
 by name fails, with 60,488 registers unpaired. The unit proofs cover the
 layout's netlist only if the flow synthesizes with the same units kept, which
 gives 132,075 cells instead of 107,845 and would need a new layout. The row

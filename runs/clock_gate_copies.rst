@@ -9,7 +9,7 @@ same figures. It is the design of record.
 Cause
 -----
 
-We measured the tree stage of run 8's placement with the own clock check on
+The tree stage of run 8's placement was measured with the own clock check on
 the placement's parasitic estimate: 500.2 ps of insertion at SS against
 481.1 ps once routed. Three causes add up:
 

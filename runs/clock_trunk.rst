@@ -1,5 +1,5 @@
-Clock tree of our own
-=====================
+Clock tree built by the flow
+============================
 
 Run 13 (commit ``25eee8c``) takes run 12's placement through a new clock
 tree stage to the ECO. ``flow/cts.tcl`` now builds the tree of ``clk``
@@ -79,7 +79,7 @@ clock controller's four registers on the port's own net, and sign-off's
 clock check on run 12 failed them ("clk: drives 4 registers with no tree
 between", in every mode). Commit ``25eee8c`` moves them behind the port's
 buffer with the controller's gate, and the tree of that build came out
-10 ps faster. We did not trace why.
+10 ps faster; the cause was not traced.
 
 Sign-off on run 13 (:doc:`whole_signoff`) found two new misses. The
 drop analysis reads 3.01% on VDD and 3.32% on VSS, against 2.4%, at the

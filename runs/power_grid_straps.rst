@@ -26,7 +26,7 @@ Run 12 is run 11 with this stage changed (commit ``ad3669c``). Placement is
 unchanged (-44.7 ps placed in func, capture and bist), as are the tree
 stage (-42.4 ps) and the global router's overflow (252 tracks). The repair
 after global routing and the detailed routes came out slightly different;
-we did not trace why, since no signal or clock wire runs on M8 or M9:
+the cause was not traced, since no signal or clock wire runs on M8 or M9:
 
 ==========================  =================  =================
 figure                      run 11             run 12

@@ -14,7 +14,7 @@ Tree
 The tree builder makes a binary tree: 15 to 18 levels of buffers over 30,631
 sinks, with 1,589 buffers that drive one load. Ahead of it the clock
 controller's ICGx1 and OR2x2 took 42 ps, and each RTL and inferred clock gate
-on the way took 30 to 37 ps. We tried the builder's options on run 7's
+on the way took 30 to 37 ps. The builder's options were tried on run 7's
 placement, one tree stage each (latency as the builder reports it, SS, from
 the ``clk`` pin):
 

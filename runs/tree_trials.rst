@@ -1,7 +1,7 @@
 Clock tree trials at the tree stage
 ===================================
 
-We tried to bring run 10's insertion under 380 ps by changing only the tree
+These trials tried to bring run 10's insertion under 380 ps by changing only the tree
 stage, on run 10's placement (commit ``87834fd``). Every trial ran the tree
 stage alone and measured all sinks of ``clk`` at SS as the own clock check
 does, with derates, on the placement's parasitic estimate. That estimate
