@@ -31,9 +31,10 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 12     ``ad3669c``   2      ECO         107,845   +5.3       0             +7.4    252       0               51,500
 13     ``25eee8c``   2      ECO         107,845   +2.0       0             +8.0    249       0               51,500
 14     ``a9944e1``   2      ECO         107,845   +6.2       0             +8.5    203       0               51,500
+15     ``4fd59a6``   2      ECO         107,845   +6.5       0             +8.4    230       0               51,500
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
-Run 14 is the design of record. Run 10 changed only the clock tree stage
+Run 15 is the design of record. Run 10 changed only the clock tree stage
 from run 9; it was first made on a branch (commit ``2114d6a``) and rebuilt
 from an empty build folder at commit ``2283771``, with the same figures.
 Run 11 times the port budgets as sign-off does, keeps a buffer at the clock
@@ -43,12 +44,22 @@ analysis can run, and carries the whole sign-off run. Run 13 builds the tree
 of ``clk`` with the flow's own script from run 12's placement.
 Run 14 keeps the tree's nodes clear of the one-sided rails beside macros
 and adds a capture round to the ECO (:doc:`node_spacing`).
+Run 15 moves the tree's cells off the one-sided rail stubs beside macros and
+has the ECO price the input budgets 15 ps later (:doc:`rail_stubs`).
+
+A placement trial on run 14's netlist (commit ``f6b4fb5`` with
+``set_opt_config -placement_remap 1`` added to the layout tool's settings,
+which lets timing-driven placement swap pins and rebuild cones; placement
+stage only, not committed) read -46.6 ps at SS in func, capture and bist
+(TNS -185.1 ps, 46 endpoints), against -44.7 ps without it. It was not
+taken up.
 
 Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`clock_gating`, :doc:`first_route`, :doc:`first_signoff`,
 :doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`,
 :doc:`port_reference`, :doc:`tree_trials`, :doc:`whole_signoff`,
-:doc:`power_grid_straps`, :doc:`clock_trunk`, :doc:`node_spacing`.
+:doc:`power_grid_straps`, :doc:`clock_trunk`, :doc:`node_spacing`,
+:doc:`rail_stubs`.
 
 Equivalence
 -----------

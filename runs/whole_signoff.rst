@@ -2,9 +2,58 @@ Whole sign-off runs
 ===================
 
 ``signoff run signoff/sfu.toml --record`` ran whole on the routed design of
-run 12 (commit ``7ecde4a``, ``-j 8``), and ended. Earlier runs on run 10
-(commit ``87834fd``) and run 11 (commit ``97d8800``), both at ``-j 5``, were
+run 15 (commit ``ba4f640``, ``-j 6``) and of run 12 (commit ``7ecde4a``,
+``-j 8``), and ended both times. A first run on run 15 at commit
+``4fd59a6`` was stopped after 1 h 7 min, once its slack check had failed
+only on the setup rows that ``signoff/pending`` still held when it
+started. Earlier runs on run 10 (commit ``87834fd``) and run 11 (commit ``97d8800``), both at ``-j 5``, were
 stopped before they ended.
+
+Run 15
+------
+
+The run on run 15 (commit ``ba4f640``, whose code is that of ``4fd59a6``;
+``-j 6``, ``--record``) took 3 h 4 min and ended with::
+
+    SIGNOFF OPEN sfu (not signed off): 27 passed; open: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========  =======  ==========================================================
+check        verdict  notes
+===========  =======  ==========================================================
+lock         PASS
+size         PASS     107,820 synthesized cells
+design       PASS
+structure    PASS     4,012 latches and 56 unread input bits listed
+bench        PASS     twelve runs; 499 pixels per 1,000 cycles at two lanes,
+                      BIST 5,236 cycles
+coverage     PASS     99.787% of lines, 99.303% of branches
+mutants      PASS     100% of the mutants, 95% of the control mutants (109
+                      survives)
+gatesim      PASS     24 of 24
+placement    PASS     154,028 cells, 68.5% utilization
+crossings    OPEN     11 of 12; reset/rst_n on its ``tool:`` row
+equiv        PASS     final netlist against the synthesized one
+rtl          PASS     733 of 101,164 compare points rest on random cycles
+grid         PASS
+lvs          PASS
+power        PASS     159.2 mW (macros 66.3 mW, clock 44.9 mW)
+drc          PASS     on 182 of the die's 910 windows
+macros       PASS
+ir           PASS     VDD 1.97%, VSS 2.08% (:doc:`rail_stubs`)
+parasitics   PASS
+electrical   PASS     25 of 25
+slack        PASS     setup +13.5 ps (func, capture and bist, SS), hold +8.1 ps
+                      (FF), shift setup +401.7 ps
+corners      PASS
+clocks       PASS     32 of 32
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+routing      PASS
+goals        PASS
+===========  =======  ==========================================================
+
+The run wrote its figures to ``runs/signoff.csv`` in place of run 12's.
 
 Run 12
 ------
