@@ -47,10 +47,10 @@ and adds a capture round to the ECO (:doc:`node_spacing`).
 Run 15 moves the tree's cells off the one-sided rail stubs beside macros and
 has the ECO price the input budgets 15 ps later (:doc:`rail_stubs`).
 
-A placement trial on run 14's netlist (commit ``f6b4fb5`` with
-``set_opt_config -placement_remap 1`` added to the layout tool's settings,
-which lets timing-driven placement swap pins and rebuild cones; placement
-stage only, not committed) read -46.6 ps at SS in func, capture and bist
+A placement trial on the same netlist (commit ``f6b4fb5`` with one setting
+of the layout tool's own added to ``tools/layout_settings.tcl``, which lets
+timing-driven placement also swap pins and rebuild cones of logic;
+placement stage only, not committed) read -46.6 ps at SS in func, capture and bist
 (TNS -185.1 ps, 46 endpoints), against -44.7 ps without it. It was not
 taken up.
 
