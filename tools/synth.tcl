@@ -32,16 +32,6 @@ set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
 
 read_sdc -read_dir /opt/signoff [dict get $sdc_files func]
 
-# The port budgets are taken against the layout's mean clock arrival, so a port path sees the
-# clock tree on both of its sides. An ideal latency of about the tree's depth says so; without
-# it the estimate puts the tree on the register's side alone, finds the outputs out of reach
-# and relaxes the whole clock. Registers behind clock gates still get the gate's part.
-set_clock_latency 300 [all_clocks]
-
-# The estimate lengthens paths between registers by the constraints' 5% late derate, as
-# the layout's timing does.
-set_layout_estimate -figures {derate 0.05}
-
 synthesize -stages [file join $out_dir stages]
 
 report_results
