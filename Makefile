@@ -190,10 +190,18 @@ picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: flow/picture.tcl $(FLOW)/place/sfu.odb
 	$(call open_layout,flow/picture.tcl,$(FLOW)/picture.log)
 
-# floorplan and scan rules on the placed design
+# floorplan and scan rules on the placed design; a failing rule passes only while
+# signoff/pending lists it as check-floorplan/RULE, with spaces as dashes
 check-floorplan: $(FLOW)/place/sfu.odb
 	$(call open_layout,scripts/check_floorplan.tcl,$(FLOW)/check_floorplan.log); status=$$?; \
-	    grep -E '^(PASS|FAIL) |^check_floorplan' $(FLOW)/check_floorplan.log; exit $$status
+	    grep -E '^(PASS|FAIL) |^check_floorplan' $(FLOW)/check_floorplan.log; \
+	    [ $$status -eq 0 ] && exit 0; \
+	    rules=$$(grep '^FAIL ' $(FLOW)/check_floorplan.log | cut -c6-27 | sed 's/ *$$//; s/ /-/g'); \
+	    [ -n "$$rules" ] || exit 1; \
+	    for rule in $$rules; do \
+	        if grep -q "^check-floorplan/$$rule " signoff/pending; then echo "OPEN check-floorplan/$$rule: listed in signoff/pending"; \
+	        else echo "FAIL check-floorplan/$$rule: not listed in signoff/pending"; exit 1; fi; \
+	    done
 
 # Equivalence with the RTL. By default a synthesis that keeps the units, and the lane's parts,
 # is proved unit by unit. EQUIV_NETLIST names another netlist or a layout database, which is

@@ -142,8 +142,15 @@ Clock tree
 ----------
 
 ``clk`` enters within 10 um of the northeast corner with ``test_clk`` beside
-it, and the clock controller (see :doc:`plan`, Clock root) is placed next to
-both. Shift, capture and BIST use the same tree behind the controller, and
+it. Bank 7 fills that corner, so the nearest rows to the pins are at the
+north end of the pin channel between banks 6 and 7, about 20 um away. The
+clock controller (see :doc:`plan`, Clock root) is left to placement, which
+put its gates there on run 15, 25.5 um from the pins. The architecture asks
+for the clock root within 10 um of the pins, which this floorplan cannot
+give, so the floorplan check fails that rule and the item is open. On a
+trial netlist placement drew the controller 160 um west, towards the test
+controls, and the tree's insertion grew by 64 ps, so a later placement
+should fix the controller's cells beside the pins. Shift, capture and BIST use the same tree behind the controller, and
 the macros' clock pins hang on the tree of the flops. The first synthesis has
 about 43,500 register sinks and 25 macro sinks.
 

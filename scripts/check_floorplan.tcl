@@ -192,6 +192,25 @@ set beside [um [expr {abs($clock_x - $test_x) + abs($clock_y - $test_y)}]]
 verdict "clock corner" [expr {$corner_distance <= 10.0 && $beside <= 2.0}] \
     [format "clk %.1f um from the northeast corner, test_clk %.1f um from clk" $corner_distance $beside]
 
+# the clock controller's gates, the clock root, within 10 um of clk and test_clk
+set root_gap 0.0
+set root_missing {}
+foreach name {u_occ.u_clk_gate.u_icg u_occ.u_root_or} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend root_missing $name
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {pin_x pin_y} [list $clock_x $clock_y $test_x $test_y] {
+        set root_gap [expr {max($root_gap, [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]])}]
+    }
+}
+verdict "clock root" [expr {![llength $root_missing] && $root_gap <= 10.0}] \
+    [format "controller gates at most %.1f um from clk and test_clk, limit 10 um; missing: %s" $root_gap $root_missing]
+
 # scan: every core flop is a scan flop on scan_en, in 16 chains within one flop of each other
 set plain {}
 set scan_flops {}
