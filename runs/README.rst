@@ -32,6 +32,7 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 13     ``25eee8c``   2      ECO         107,845   +2.0       0             +8.0    249       0               51,500
 14     ``a9944e1``   2      ECO         107,845   +6.2       0             +8.5    203       0               51,500
 15     ``4fd59a6``   2      ECO         107,845   +6.5       0             +8.4    230       0               51,500
+16     ``cc271ab``   2      ECO         109,704   +17.7      0             +7.8    142       0               51,681
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
 Run 15 is the design of record. Run 10 changed only the clock tree stage
@@ -46,6 +47,10 @@ Run 14 keeps the tree's nodes clear of the one-sided rails beside macros
 and adds a capture round to the ECO (:doc:`node_spacing`).
 Run 15 moves the tree's cells off the one-sided rail stubs beside macros and
 has the ECO price the input budgets 15 ps later (:doc:`rail_stubs`).
+Run 16 aims synthesis at the clock and meets the placed bar (+1.6 ps), but
+its tree misses insertion (396.4 ps) and skew (64.7 ps) at SS, so it was not
+taken up (:doc:`synthesis_aim`; its row is the last of three tries, with
+the clock controller moved beside the clock pins, at placed -10.9 ps).
 
 A placement trial on the same netlist (commit ``f6b4fb5`` with one setting
 of the layout tool's own added to ``tools/layout_settings.tcl``, which lets
@@ -59,7 +64,7 @@ Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`,
 :doc:`port_reference`, :doc:`tree_trials`, :doc:`whole_signoff`,
 :doc:`power_grid_straps`, :doc:`clock_trunk`, :doc:`node_spacing`,
-:doc:`rail_stubs`.
+:doc:`rail_stubs`, :doc:`synthesis_aim`.
 
 Equivalence
 -----------
