@@ -94,7 +94,9 @@ bodies lie in that zone, and the intake channel must carry a placement
 blockage over its own part of it. The lowest W0 macro has its read-data pins
 in its southern 12.3 um, so the blockage moves their registers a little north
 of the pins. The first placement had no blockage, and 363 scan flops of the
-window buffer sat in the zone.
+window buffer sat in the zone. The flow still has none: on run 15, 173
+registers of window macro 0's read-data wrapper stand in the zone, which the
+floorplan check reports as an open rule.
 
 ===================  =============  ===============  =======  ===============
 region               planned (um)   first synthesis  planned  first placement

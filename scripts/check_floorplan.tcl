@@ -211,6 +211,19 @@ foreach name {u_occ.u_clk_gate.u_icg u_occ.u_root_or} {
 verdict "clock root" [expr {![llength $root_missing] && $root_gap <= 10.0}] \
     [format "controller gates at most %.1f um from clk and test_clk, limit 10 um; missing: %s" $root_gap $root_missing]
 
+# no clock sink within 60 um (Manhattan) of the southwest corner, the far end of the tree
+set zone [expr {round(60.0 * $dbu)}]
+set zone_sinks {}
+foreach inst $cells {
+    if {![regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 - [$die xMin] + ([$box yMin] + [$box yMax]) / 2 - [$die yMin] < $zone} {
+        lappend zone_sinks [string map {\\ ""} [$inst getName]]
+    }
+}
+verdict "southwest zone" [expr {![llength $zone_sinks]}] \
+    "[llength $zone_sinks] registers within 60 um of the southwest corner, such as [lrange $zone_sinks 0 1]"
+
 # scan: every core flop is a scan flop on scan_en, in 16 chains within one flop of each other
 set plain {}
 set scan_flops {}
