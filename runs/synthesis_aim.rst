@@ -107,8 +107,25 @@ and BUFx24 taps                     411.4        346.9        64.5
 
 Routed, 16d came out 23.7 ps earlier than its global-route estimate at the
 latest sink, so neither variant would have met 380 ps and 60 ps. Neither
-was taken further. Not tried: keeping registers out of the southwest corner
-by a placement blockage, smaller tap groups on the far side, and rows in the
+was taken further.
+
+16e (commit ``a5844eb`` on ``tree16``) adds what the floorplan document asks
+for and the flow lacked: soft placement blockages in 5 um steps over the
+intake channel's part of the zone within 60 um of the southwest corner. The
+zone empties, and the tree improves, but the placement moved enough that two
+of lane 1's blend paths miss the placed bar:
+
+==========================  ==========  =========  ==========  ==========
+run                         placed WNS  eco WNS    insertion   skew SS
+                                                   SS (ps)     (ps)
+==========================  ==========  =========  ==========  ==========
+16d                         -10.9       +17.7      396.4       64.7
+16e: corner blockage        -55.7       +19.8      386.6       63.9
+==========================  ==========  =========  ==========  ==========
+
+On 16e the earliest sink is a lockup latch (322.7 ps), which joins the tree
+after its delay rounds. Not tried: smaller tap groups on the far side, a
+delay round for lockup latches and small word gates, and rows in the
 northeast corner for the controller.
 
 Unchecked: the run 16 layouts had no sign-off run, and the equivalence,
