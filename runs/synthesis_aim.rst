@@ -123,8 +123,9 @@ run                         placed WNS  eco WNS    insertion   skew SS
 16e: corner blockage        -55.7       +19.8      386.6       63.9
 ==========================  ==========  =========  ==========  ==========
 
-On 16e the earliest sink is a lockup latch (322.7 ps), which joins the tree
-after its delay rounds. Not tried: smaller tap groups on the far side, a
+On 16e the earliest sink is a lockup latch (322.7 ps) on a leaf buffer that
+drives three pins, whose stage takes 14.8 ps against about 25 ps for a leaf
+of 16; the delay rounds pad branch cells, not leaves. Not tried: smaller tap groups on the far side, a
 delay round for lockup latches and small word gates, and rows in the
 northeast corner for the controller.
 
