@@ -13,13 +13,17 @@ clocks="'clk', 'test_clk', 'tck'"
 resets="rst_n: 0, trst_n: 0"
 constants="test_mode: 0, scan_en: 0"
 scan_outputs=scan_out
+clock_root=u_occ.u_root_or
+clock_root_unit=sfu_occ
+clock_root_net=core_clk
+clock_root_clocks="'clk', 'test_clk'"
 root=$(pwd)
 
 # eqcheck refuses links on the path and inputs in its working folder, so every job runs in
 # a real folder with its inputs one level below
 mkdir -p "$out"
 out=$(cd "$out" && pwd -P)
-rm -rf "$out/lib" "$out/whole" "$out/top" "$out/units" "$out/net.v" "$out/summary.txt"
+rm -rf "$out/lib" "$out/whole" "$out/root" "$out/top" "$out/units" "$out/net.v" "$out/summary.txt"
 netlist=$(cd "$(dirname "$netlist")" && pwd -P)/$(basename "$netlist")
 
 # a layout database is written out as Verilog without its physical-only cells
@@ -117,14 +121,21 @@ check() {
   fi
 }
 
-# flat netlist: one job for the whole design, which needs far more than a unit
+# Flat netlist: the clock root is cut out of both designs, so that the core clock enters as an input
+# of its own, and a second job proves the root alone against the clock controller. Behind the
+# root's OR and AND gates the checker does not take the instantiated clock gates (lanes, BIST
+# controller, sweeper, window buffer) for clock gates, and its ladder through the stages then fails
+# at the registers behind them. The stages are cut alike, or their ports no longer fit.
 if [ -z "$units" ]; then
   job_budget=${EQUIV_WHOLE_BUDGET:-1800}
   deadline=$(( $(date +%s) + job_budget ))
-  mkdir -p "$out/whole/in"
+  mkdir -p "$out/whole/in" "$out/root/in"
   gatesyn ref --top $design $lib_options --ignore-assertions --remove-port $scan_outputs \
     -o "$out/whole/in/ref.v" --findings "$out/whole/in/findings.txt" "$@" > "$out/whole/ref.log" 2>&1
-  ln "$out/net.v" "$out/whole/in/net.v"
+  python3 "$root/tools/equivalence_netlist.py" "$out/whole/in/ref.v" "$out/whole/in/ref.v" --top $design \
+    $lib_options --cut $clock_root $clock_root_net
+  # test_clk reaches nothing but the root
+  whole_clocks="'clk', 'tck', '$clock_root_net'"
   if [ "$hints" != - ] && [ -f "$hints/hints.lec" ]; then
     needs=$(sed -n 's/^# the job needs //p' "$hints/hints.lec" | grep -v -x 'clock_gates: as_enables' || true)
     if [ -n "$needs" ]; then
@@ -132,10 +143,27 @@ if [ -z "$units" ]; then
       exit 2
     fi
     cp -r "$hints" "$out/whole/in/hints"
-    job "$out/whole" $design $design "$clocks" "$resets" 4 "$constants" hints
+    python3 "$root/tools/equivalence_netlist.py" "$out/net.v" "$out/whole/in/net.v" --top $design \
+      $lib_options --cut $clock_root $clock_root_net --cut-stages "$out/whole/in/hints"
+    job "$out/whole" $design $design "$whole_clocks" "$resets" 4 "$constants" hints
   else
-    job "$out/whole" $design $design "$clocks" "$resets" 4 "$constants"
+    python3 "$root/tools/equivalence_netlist.py" "$out/net.v" "$out/whole/in/net.v" --top $design \
+      $lib_options --cut $clock_root $clock_root_net
+    job "$out/whole" $design $design "$whole_clocks" "$resets" 4 "$constants"
   fi
+
+  # The reset ticks every clock, so that a difference can be traced from a known state; without it
+  # no tick is counted in reset, and a changed gate ends undecided (exit 2). What the designs do in
+  # the four reset rounds is not compared.
+  echo "settle_on: each_clock" >> "$out/whole/job.yaml"
+
+  gatesyn ref --top $clock_root_unit $lib_options --ignore-assertions \
+    -o "$out/root/in/ref.v" --findings "$out/root/in/findings.txt" "$@" > "$out/root/ref.log" 2>&1
+  python3 "$root/tools/equivalence_netlist.py" "$out/net.v" "$out/root/in/net.v" --top $design \
+    $lib_options --cone $clock_root $clock_root_unit $clock_root_net
+  job "$out/root" $clock_root_unit $clock_root_unit "$clock_root_clocks" "" "" "$constants"
+
+  check "$out/root"
   check "$out/whole"
   exit $worst
 fi
