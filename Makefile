@@ -13,7 +13,7 @@ SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 
-.PHONY: ci bench early equivalence all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
+.PHONY: ci bench early equivalence equivalence-flat all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
 .PHONY: views loop-report ci-checks ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization check-reset
 .DELETE_ON_ERROR:
 
@@ -205,8 +205,9 @@ check-floorplan: $(FLOW)/place/sfu.odb
 
 # Equivalence with the RTL. By default a synthesis that keeps the units, and the lane's parts,
 # is proved unit by unit. EQUIV_NETLIST names another netlist or a layout database, which is
-# proved as one job of up to EQUIV_WHOLE_BUDGET seconds (1,800), with the synthesis stages in
-# EQUIV_HINTS if given ($(FLOW)/synth/stages for the flow's netlist).
+# proved flat: the clock root is cut out and proved on its own, and the rest is one job, both
+# within EQUIV_WHOLE_BUDGET seconds (1,800). EQUIV_HINTS names the synthesis stages if given
+# ($(FLOW)/synth/stages for the flow's netlist, which is proved in about a minute).
 EQUIV := build/equiv
 EQUIV_NETLIST ?= $(EQUIV)/synth/sfu.v
 EQUIV_HINTS ?= -
@@ -216,6 +217,10 @@ $(EQUIV)/synth/sfu.v: $(EQUIV)/synth/inputs.md5
 	$(call synthesize_units,$(EQUIV)/synth,$(RTL)) > $(EQUIV)/synth/synth.log 2>&1
 equivalence: $(EQUIV_NETLIST)
 	$(call prove_equal,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV)/check,$(RTL))
+
+# the flow's own flat netlist, which the layout takes
+equivalence-flat: $(FLOW)/synth/sfu.v
+	$(call prove_equal,$(FLOW)/synth/sfu.v,$(FLOW)/synth/stages,$(EQUIV)/flat,$(RTL))
 
 # sign-off checks that need only the sources, then the constraints and taps on the placed DEF
 SIGNOFF := signoff run signoff/sfu.toml -D flow=$(FLOW) -j $(THREADS)
@@ -240,7 +245,8 @@ signoff: all check-layout check-power-sources
 	$(SIGNOFF) --out build/signoff/sfu
 
 # The continuous-integration run: the bench checks beside the flow (make -j2 ci), then the
-# checks on the placed and routed design, equivalence unit by unit and the short gate-level runs.
+# checks on the placed and routed design, equivalence unit by unit and of the flat netlist, and
+# the short gate-level runs.
 ci: ci-bench ci-layout
 ci-bench: bench
 ci-layout: all
@@ -248,6 +254,7 @@ ci-layout: all
 ci-checks:
 	$(MAKE) --no-print-directory check-layout check-power-sources
 	$(MAKE) --no-print-directory equivalence THREADS=4
+	$(MAKE) --no-print-directory equivalence-flat THREADS=4
 	$(MAKE) --no-print-directory gatesim-ci
 
 include model/model.mk

@@ -121,16 +121,80 @@ carries of ``delta_low_high`` was made an OA21, and the blend's job failed
 after 5 s. Both times the checker named the changed gate, and every other job
 passed.
 
-The flow's own flat netlist (107,845 cells, the netlist of run 11) stays
-unproved. With the stages of its synthesis as hints, the checker used up its
-1,800 s budget in the search for a relation between the registers, with 2,110
-registers left without partner (exit 2 after 1,436 s). With a 3,600 s budget
-it stopped after 2,502 s with the same 2,110 registers and the same open
-points, so more time alone does not decide it. A check of the flat netlist
-against the units netlist, to close the chain through the unit proofs,
-ended undecided after 803 s. Pairing the registers
-by name fails, with 60,488 registers unpaired. The unit proofs cover the
-layout's netlist only if the flow synthesizes with the same units kept, which
-gives 132,075 cells instead of 107,845 and would need a new layout. The row
-stands in ``signoff/pending``. ``make ci`` runs the check of the units
-netlist, which must now pass in every job.
+The flow's own flat netlist stayed unproved for a long time. With the stages
+of its synthesis as hints, the checker used up its 1,800 s budget in the
+search for a relation between the registers, with 2,110 registers left
+without partner (exit 2 after 1,436 s on the netlist of run 11), and a
+3,600 s budget ended the same way after 2,502 s. A check against the units
+netlist ended undecided after 803 s, and pairing the registers by name left
+60,488 registers unpaired.
+
+Flat netlist
+~~~~~~~~~~~~
+
+The 2,110 registers were never the fault. They are 566 register bits of the
+RTL that synthesis removed (546 that nothing reads, such as bits of the
+intake's ``entry_data`` and the window buffer's ``read_data``, and the low ten
+bits of each blend's ``delta_low_low``), and the latches of the 1,544 clock
+gates that synthesis put in. The equivalence checker lets both go in this
+mode. What failed was its proof step by step through the synthesis stages,
+which was refuted at the registers behind the instantiated clock gates of the
+lanes, the BIST controller, the sweeper and the window buffer. Those gates
+take ``core_clk``, which leaves the clock controller through the OR of its
+shift and functional branches, and the checker takes a clock gate for an
+enable only where its clock comes from a clock input. A model of 40
+registers with the controller, one instantiated gate and eight-bit enables
+behind it failed the same way, and passed the stages when either the
+controller or the gate was left out. Without the stages the checker falls
+back to a search over all 60,000 registers of both designs, which no budget
+finished.
+
+The flat check now cuts the root OR (``u_occ.u_root_or``) out of the
+reference, the netlist copy and each stage, so that ``core_clk`` is an input
+of both designs, and proves the cone of that gate in the netlist against the
+clock controller in a job of its own. The reset rounds tick every clock, so
+that a difference can be traced from a known state. ``make equivalence-flat``
+runs it, and ``make ci`` too. The netlist that the layout takes stays as
+synthesis wrote it (the same sha256 before and after the check).
+
+=====================================  =======  ==============  ========
+flat netlist                           exit     verdict         time
+=====================================  =======  ==============  ========
+run 11's, stages as hints (before)     2        undecided       1,436 s
+run 16's (109,704 cells), root job     0        equivalent      1 s
+run 16's, whole job, root cut          0        equivalent      42 s
+run 15's (107,845 cells), root job     0        equivalent      0 s
+run 15's, whole job, root cut          0        equivalent      43 s
+=====================================  =======  ==============  ========
+
+Times are at 4 threads, and the whole job stayed under 4 GB. Run 15's
+netlist, which the design of record lays out, was checked with the stages of
+its own synthesis.
+
+Four copies of the netlist with one gate changed were checked, each with the
+stages as hints. In each the changed gate broke the step from the last stage
+to the netlist, but only two ended in exit 1.
+
+==================================================  ====  ==============  =====
+changed gate                                        exit  verdict         time
+==================================================  ====  ==============  =====
+AO32 into the TAP's ``tdo`` flop, made an AOI32     1     not equivalent  286 s
+INV at the ``mm_rsp_status[0]`` port, made a BUF    1     not equivalent  288 s
+AO32 into ``u_mm_port.rsp_index[2]``, an AOI32      2     undecided       600 s
+AO21 in the ``delta_high_high`` carries, an OA21    2     undecided       900 s
+==================================================  ====  ==============  =====
+
+A difference ends in exit 1 only where a short run from the reset carries it
+to a port. The two undecided copies ran out of their whole budget, and the
+port inverter was checked at a budget of 300 s. Before the reset rounds
+ticked every clock, the port inverter, the response index and the blend gate
+all ended undecided. So an undecided flat check must be taken as a failure.
+
+The final layout database of run 15 (with scan flops, the clock tree and
+repair buffers) was also checked directly against the RTL, without stages.
+The clock root job passed in 3 s, and the whole job ended undecided (exit 2)
+after 1,523 s of its 1,800 s, with 26,713 registers without partner, in
+3.6 GB. The layout's netlist is tied to the RTL through the synthesized one
+instead: sign-off's equiv check proves the final netlist equal to the
+synthesized netlist (W15), and the flat check proves that netlist equal to
+the RTL.
