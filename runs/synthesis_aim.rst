@@ -121,13 +121,22 @@ run                         placed WNS  eco WNS    insertion   skew SS
 ==========================  ==========  =========  ==========  ==========
 16d                         -10.9       +17.7      396.4       64.7
 16e: corner blockage        -55.7       +19.8      386.6       63.9
+16f: and a leaf round       -55.7       +20.0      382.2       52.4
 ==========================  ==========  =========  ==========  ==========
 
 On 16e the earliest sink is a lockup latch (322.7 ps) on a leaf buffer that
 drives three pins, whose stage takes 14.8 ps against about 25 ps for a leaf
-of 16; the delay rounds pad branch cells, not leaves. Not tried: smaller tap groups on the far side, a
-delay round for lockup latches and small word gates, and rows in the
-northeast corner for the controller.
+of 16, since the delay rounds pad branch cells and not leaves. 16f (commit
+``d3654fe`` on ``tree16``) adds a leaf round after them: a leaf buffer, word
+gate or macro buffer whose latest sink comes 10 ps or more before the latest
+below its branch cell gets a BUFx4f ahead of it (190 on 16f). Skew falls to
+52.4 ps at SS (43.8 ps at FF), and insertion to 382.2 ps, 2.2 ps over the
+limit (269.1 ps at FF).
+
+So the tree nearly closes on run 16's netlist, and the placed bar is what
+the corner blockage lost. Not tried: smaller tap groups on the far side,
+rows in the northeast corner for the controller, and a placement that keeps
+lane 1's blend paths together with the blockage in.
 
 Unchecked: the run 16 layouts had no sign-off run, and the equivalence,
 gate-level and IR checks were not run on them.
