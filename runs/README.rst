@@ -171,9 +171,12 @@ Times are at 4 threads, and the whole job stayed under 4 GB. Run 15's
 netlist, which the design of record lays out, was checked with the stages of
 its own synthesis.
 
-Four copies of the netlist with one gate changed were checked, each with the
-stages as hints. In each the changed gate broke the step from the last stage
-to the netlist, but only two ended in exit 1.
+Four copies of run 16's netlist and one of run 15's with one gate changed
+were checked, each with the stages as hints (run 15's through ``make
+equivalence EQUIV_NETLIST=... EQUIV_HINTS=build/flow12/synth/stages`` with
+``EQUIV_WHOLE_BUDGET=600``). In each of run 16's copies the changed gate
+broke the step from the last stage to the netlist; three of the five ended
+in exit 1.
 
 ==================================================  ====  ==============  =====
 changed gate                                        exit  verdict         time
@@ -182,6 +185,7 @@ AO32 into the TAP's ``tdo`` flop, made an AOI32     1     not equivalent  286 s
 INV at the ``mm_rsp_status[0]`` port, made a BUF    1     not equivalent  288 s
 AO32 into ``u_mm_port.rsp_index[2]``, an AOI32      2     undecided       600 s
 AO21 in the ``delta_high_high`` carries, an OA21    2     undecided       900 s
+run 15's INV at ``mm_rsp_status[0]``, made a BUF    1     not equivalent  263 s
 ==================================================  ====  ==============  =====
 
 A difference ends in exit 1 only where a short run from the reset carries it
