@@ -122,6 +122,7 @@ run                         placed WNS  eco WNS    insertion   skew SS
 16d                         -10.9       +17.7      396.4       64.7
 16e: corner blockage        -55.7       +19.8      386.6       63.9
 16f: and a leaf round       -55.7       +20.0      382.2       52.4
+16g: leaf round alone       -10.9       +20.1      399.3       63.5
 ==========================  ==========  =========  ==========  ==========
 
 On 16e the earliest sink is a lockup latch (322.7 ps) on a leaf buffer that
@@ -133,8 +134,9 @@ below its branch cell gets a BUFx4f ahead of it (190 on 16f). Skew falls to
 52.4 ps at SS (43.8 ps at FF), and insertion to 382.2 ps, 2.2 ps over the
 limit (269.1 ps at FF).
 
-So the tree nearly closes on run 16's netlist, and the placed bar is what
-the corner blockage lost. Not tried: smaller tap groups on the far side,
+On 16d's placement (16g) the leaf round alone helps neither figure, so the
+gain of 16f comes mostly with the corner blockage. The tree nearly closes on
+run 16's netlist with both, and the placed bar is what the blockage lost. Not tried: smaller tap groups on the far side,
 rows in the northeast corner for the controller, and a placement that keeps
 lane 1's blend paths together with the blockage in.
 
