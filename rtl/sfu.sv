@@ -97,6 +97,7 @@ module sfu
   sfu_tap u_tap (
     .tck              (tck),
     .trst_n           (trst_n),
+    .core_rst_n       (rst_sync_n),
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),
@@ -177,6 +178,7 @@ module sfu
   // clear, so the readies leave from registers and rise on the same edge as before. Only the
   // BIST hold is taken one cycle late, because the select arrives from the TAP at no fixed
   // cycle anyway; what a port takes in that cycle keeps the engine busy until it is done.
+  // The hold closes the ports alone, so every pixel taken before it can still complete.
   logic clear_next;
   logic hold_next;
   logic winbuf_hold;

@@ -87,7 +87,7 @@ module sfu_intake
   assign head_present = head != tail;
   assign head_is_cfg = head_present && entry_user[head[PTR_W-2:0]];
   assign head_cfg = entry_data[head[PTR_W-2:0]];
-  assign cfg_apply = head_is_cfg && engine_drained && !hold;
+  assign cfg_apply = head_is_cfg && engine_drained;
 
   // window reads in FIFO order, stopping at a configuration beat
   logic issue_waiting;
@@ -99,7 +99,7 @@ module sfu_intake
 
   // windows owed counts reads in flight and windows in the buffer, against its three slots
   assign issue_waiting = issue != tail && !entry_user[issue[PTR_W-2:0]];
-  assign win_rd_req = issue_waiting && (windows_owed != SLOT_COUNT_W'(WINDOW_SLOTS) || deliver) && !hold;
+  assign win_rd_req = issue_waiting && (windows_owed != SLOT_COUNT_W'(WINDOW_SLOTS) || deliver);
   assign read_fire = win_rd_req && win_rd_ready;
 
   always_ff @(posedge clk) begin
@@ -254,7 +254,10 @@ module sfu_intake
     end
   end
 
-  assign busy = (|read_pipe) || !buffer_empty;
+  // Busy while a pixel can still be paired with a window in the buffer, or a configuration
+  // beat waits. A beat whose partner was never taken does not count, since the hold keeps
+  // that partner out; the exit's engine reset discards it.
+  assign busy = (|read_pipe) || !buffer_empty || head_is_cfg || (issue_waiting && win_rd_ready);
 
   // invariants
   assert property (@(posedge clk) disable iff (rst) !(push && fill == PTR_W'(MEAS_DEPTH)) && fill == tail - head)

@@ -1,6 +1,7 @@
 // IEEE 1149.1 test access port with the BIST instructions.
-// The controller and its registers run on tck and reset asynchronously on trst_n. Update
-// registers load and tdo changes on the falling edge of tck, as the standard requires.
+// The controller and its registers run on tck and reset asynchronously on trst_n, but the
+// done synchronizer clears on the core reset. Update registers load and tdo changes on the
+// falling edge of tck, as the standard requires.
 // BIST_CTRL selects BIST, TEST_SEL picks its data backgrounds and BIST_STATUS reads the
 // results, with done synchronized here and the rest quasi-static.
 module sfu_tap
@@ -17,7 +18,8 @@ module sfu_tap
   output logic bist_select,
   output logic [1:0] bist_backgrounds,
 
-  // BIST results, on clk
+  // BIST results and the synchronized core reset, on clk
+  input  logic core_rst_n,
   input  logic bist_done,
   input  logic [BIST_STATUS_W-1:0] bist_status
 );
@@ -114,13 +116,21 @@ module sfu_tap
   assign select_test = ir == IR_TEST_SEL;
 
   // done crosses from clk, and the status bits are stable once it is seen
+  // The core reset clears both stages at once. The controller clears done at the next core
+  // edge and the collars their results at the one after, so a capture never reads done over
+  // cleared results.
+  logic done_meta;
   logic done_sync;
 
-  sfu_sync2 u_done_sync (
-    .clk (tck),
-    .d   (bist_done),
-    .q   (done_sync)
-  );
+  always_ff @(posedge tck or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      done_meta <= 1'b0;
+      done_sync <= 1'b0;
+    end else begin
+      done_meta <= bist_done;
+      done_sync <= done_meta;
+    end
+  end
 
   // data registers
   logic bypass_shift;

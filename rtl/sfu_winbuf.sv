@@ -2,7 +2,9 @@
 // Window n of a tile is written as it arrives into pair n[0] at row n[6:1] of
 // the side being written, and read in order for the intake. A read wins over a
 // write of the same pair, whose window waits in the two-entry port buffer. A
-// side is written again only after its last window has been read.
+// side is written again only after its last window has been read. The hold
+// closes the port alone; only BIST's ownership of the macros stops the writes
+// and reads, so a window taken before the hold still reaches the macros.
 module sfu_winbuf
   import sfu_pkg::*;
 (
@@ -66,6 +68,7 @@ module sfu_winbuf
   logic [OFFSET_W-1:0] read_pos;
 
   logic [OFFSET_W-1:0] write_pos;
+  logic write_waiting;
   logic write_ready;
   logic write_fire;
   logic write_ends;
@@ -79,13 +82,14 @@ module sfu_winbuf
 
   // read, which wins over a write of the same pair
   assign readable = {1'b0, read_pos} < side_count[read_side];
-  assign rd_ready = readable && !hold;
+  assign rd_ready = readable && !bist_active;
   assign read_fire = rd_req && rd_ready;
   assign read_ends = side_done[read_side] && ({1'b0, read_pos} + COUNT_W'(1) == side_count[read_side]);
 
   // write of the window at the head of the port buffer
   assign write_pos = side_count[write_side][OFFSET_W-1:0];
-  assign write_ready = port_valid[port_head] && !side_done[write_side] && !hold;
+  assign write_waiting = port_valid[port_head] && !side_done[write_side];
+  assign write_ready = write_waiting && !bist_active;
   assign conflict = read_fire && (write_side == read_side) && (write_pos[0] == read_pos[0]);
   assign write_fire = write_ready && !conflict;
   assign write_ends = port_last[port_head] || (write_pos == '1);
@@ -194,7 +198,8 @@ module sfu_winbuf
     read_pair_d1 <= read_pos[0];
   end
 
-  assign busy = (|read_valid_pipe) || write_d1;
+  // A window that cannot be written waits for a read, so only the intake can end its wait.
+  assign busy = (|read_valid_pipe) || write_d1 || write_waiting;
 
   // macro accesses, macro m is side m[2], pair m[1], half m[0]
   logic [1:0][1:0] pair_access;

@@ -141,7 +141,15 @@ reason = "trst_n resets the TAP asynchronously, as IEEE 1149.1 provides; it is r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_ctrl.done", "u_tap.bist_select"]
-reason = "BIST done crosses into tck and the TAP's BIST select into clk through two-stage synchronizers"
+gated_by = ["u_rst_sync.sync_n"]
+reason = "BIST done crosses into tck and the TAP's BIST select into clk through two-stage synchronizers; the core reset clears the done stages"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rst_sync.sync_n"]
+to = ["u_tap.done_meta", "u_tap.done_sync"]
+modes = ["func", "bist"]
+reason = "the synchronized core reset clears the TAP's two done stages asynchronously within one core period, a core cycle before the controller clears done and two before the collars clear their results; done is 0 at its release"
 
 [[crossing]]
 scheme = "qualified"
@@ -154,4 +162,4 @@ from = ["u_bist_ctrl.active", "g_bank[*].u_bank.u_collar.bist_fail", "g_bank[*].
         "u_winbuf.g_macro[*].u_wrap.u_collar.bist_fail", "u_winbuf.g_macro[*].u_wrap.u_collar.bist_fail_addr",
         "u_bitmap.u_collar.bist_fail", "u_bitmap.u_collar.bist_fail_addr"]
 to = ["u_tap.status_shift"]
-reason = "BIST results are captured by the TAP as a snapshot beside the synchronized done bit; they stop changing before done rises, and a capture counts only when its done bit reads 1"
+reason = "BIST results are captured by the TAP as a snapshot beside the synchronized done bit; they stop changing before done rises, change again only at a new start, which needs a new select after done has fallen, or at a core reset, which clears the synchronized done first, and a capture counts only when its done bit reads 1"

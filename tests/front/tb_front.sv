@@ -287,8 +287,8 @@ module tb_front;
       $error("ready while held");
       errors++;
     end
-    if (hold && win_rd_req) begin
-      $error("window read while held");
+    if (!intake_busy && !win_busy && ((win_rd_req && win_rd_ready) || u_winbuf.write_fire)) begin
+      $error("window macro access while intake and window buffer are idle");
       errors++;
     end
     if (hold) hold_cycles++;

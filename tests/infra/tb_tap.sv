@@ -11,6 +11,7 @@ module tb_tap;
   logic tdo_en;
   logic bist_select;
   logic [1:0] bist_backgrounds;
+  logic core_rst_n = 1'b1;
   logic bist_done = 1'b0;
   logic [BIST_STATUS_W-1:0] bist_status = '0;
 
@@ -23,6 +24,7 @@ module tb_tap;
     .tdo_en           (tdo_en),
     .bist_select      (bist_select),
     .bist_backgrounds (bist_backgrounds),
+    .core_rst_n       (core_rst_n),
     .bist_done        (bist_done),
     .bist_status      (bist_status)
   );
@@ -137,6 +139,13 @@ module tb_tap;
     bist_done = 1'b1;
     scan(1'b0, BIST_STATUS_W, '0, out);
     expect_true(out[BIST_STATUS_W-1:0] == {1'b1, bist_status[BIST_STATUS_W-2:0]}, "status read after done");
+
+    // the core reset clears the synchronized done at once
+    core_rst_n = 1'b0;
+    #1;
+    scan(1'b0, BIST_STATUS_W, '0, out);
+    expect_true(out[BIST_STATUS_W-1] == 1'b0, "done read during the core reset");
+    core_rst_n = 1'b1;
 
     // Test-Logic-Reset through TMS clears the select and the backgrounds and selects IDCODE
     expect_true(bist_select, "select lost before the reset");
