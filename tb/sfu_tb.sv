@@ -227,6 +227,7 @@ module sfu_tb;
   longint meas_pixels_accepted;
   longint win_accepted;
   longint last_pixel_cycle;
+  longint win_take_cycle;
   longint win_lead_max;
   longint meas_lead_max;
   int evict_after_seq [int];
@@ -257,6 +258,7 @@ module sfu_tb;
     if (win_fire) begin
       win_busy = 0;
       win_accepted++;
+      win_take_cycle = cycle;
     end
     lead = win_accepted - meas_pixels_accepted;
     if (lead > win_lead_max)
@@ -383,6 +385,7 @@ module sfu_tb;
   bit mm_was_stalled;
   logic [REC_W+INDEX_W+1:0] mm_held;
   longint mm_responses;
+  longint mm_take_cycle;
   int loaded_log [$];
   logic [1:0] mm_last_status;
 
@@ -419,6 +422,7 @@ module sfu_tb;
     if (mm_req_valid && mm_req_ready) begin
       mm_out.push_back(mm_cur);
       mm_busy = 0;
+      mm_take_cycle = cycle;
     end
     if (outputs_defined && mm_rsp_valid && mm_rsp_ready) begin
       if (mm_out.size() == 0)
@@ -953,8 +957,17 @@ module sfu_tb;
       push_pixel(meas_anywhere(1000, 256), empty_window(), matched);
     endfunction
 
+    // a pixel whose window has no valid subpixel, so it is always appended
+    function void push_blank();
+      bit matched;
+      push_pixel(meas_anywhere($urandom_range(2000, 50000), $urandom_range(4095)), empty_window(), matched);
+      if (matched)
+        fail("bench: a pixel with an empty window matched");
+    endfunction
+
     typedef enum int {
       GEN_UNMATCHED,
+      GEN_BLANK,
       GEN_WORKLOAD,
       GEN_CONFLICT,
       GEN_MIXED
@@ -963,6 +976,7 @@ module sfu_tb;
     function void push_one(input gen_e kind);
       case (kind)
         GEN_UNMATCHED: push_unmatched($urandom_range(4095));
+        GEN_BLANK: push_blank();
         GEN_WORKLOAD: push_workload();
         GEN_CONFLICT: push_conflict();
         default: begin
@@ -1094,6 +1108,7 @@ module sfu_tb;
       flush_streams();
       flush_mm();
       accepted_base = meas_pixels_accepted;
+      win_base = win_accepted;
       model.clear();
       conf_pool.delete();
       append_log.delete();
@@ -2447,6 +2462,7 @@ module sfu_tb;
         fail($sformatf("%s: readies rose %0d cycles after the select was cleared, expected after the 256-cycle clear",
                        where, cycle - start));
       accepted_base = meas_pixels_accepted;
+      win_base = win_accepted;
       model.clear();
       conf_pool.delete();
       append_log.delete();
@@ -2576,6 +2592,339 @@ module sfu_tb;
       tap_clock(0, 0, unused);
       read_idcode("after trst_n in BIST");
       traffic_check("after trst_n in BIST");
+      case_end();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // BIST entry with pixels inside
+
+    // Edges are counted from the write of the select. A beat released between two edges is
+    // presented from the next edge on, so it is taken one edge later, and a position of 1 is the
+    // last edge at which the readies are high.
+    longint select_cycle;
+    longint fall_cycle;
+    int fall_offset;
+    longint win_base;
+    int trial_first;
+
+    // tck restarts a quarter of a clk period after a clk edge. A tck edge on a clk edge would
+    // leave the select's crossing to the simulator's order of events.
+    task tck_stop();
+      tck_running = 0;
+      #(tck_period * 1.5);
+    endtask
+
+    task tck_start();
+      bit unused;
+      @(posedge clk);
+      #(clk_period * 0.25);
+      tck_running = 1;
+      tap_clock(0, 0, unused);
+    endtask
+
+    // returns at the falling edge of tck in Update-DR, where the TAP writes the select
+    task select_write(input bit value);
+      logic [IR_W-1:0] captured;
+      logic [255:0] unused;
+      tap_ir(IR_BIST_CTRL, captured);
+      tap_dr_to_update(1, 256'(value), unused);
+      select_cycle = cycle;
+    endtask
+
+    task watch_fall(input string where);
+      fall_cycle = -1;
+      while (fall_cycle < 0) begin
+        @(posedge clk);
+        if (readies_low()) begin
+          fall_cycle = cycle;
+        end else if (cycle - select_cycle > 40) begin
+          fail($sformatf("%s: readies still high %0d cycles after the select", where, cycle - select_cycle));
+          fall_cycle = cycle;
+        end
+      end
+      if (fall_offset < 0)
+        fall_offset = int'(fall_cycle - select_cycle);
+    endtask
+
+    task wait_release(input int position, input string where);
+      int edges;
+      edges = fall_offset - position - 1;
+      if (edges < 0) begin
+        fail($sformatf("bench: %s: the readies fall too soon after the select to place a beat there", where));
+        edges = 0;
+      end
+      repeat (edges) @(posedge clk);
+      if (edges > 0)
+        #(clk_period * 0.2);
+    endtask
+
+    function void check_position(input string what, input longint taken, input int position, input string where);
+      if (taken < select_cycle || fall_cycle - taken != position)
+        fail($sformatf("bench: %s: the %s was taken %0d edges before the readies fell", where, what,
+                       fall_cycle - taken));
+    endfunction
+
+    function int pairs_taken();
+      longint measured;
+      longint windows;
+      measured = meas_pixels_accepted - accepted_base;
+      windows = win_accepted - win_base;
+      return int'((measured < windows) ? measured : windows);
+    endfunction
+
+    function int appended_count(input int pairs);
+      int count;
+      count = 0;
+      for (int seq = trial_first; seq < pairs && seq < model.px.size(); seq++)
+        if (model.px[seq].got_append)
+          count++;
+      return count;
+    endfunction
+
+    task idle_until(input longint due);
+      bit out;
+      while (cycle < due)
+        tap_clock(0, 0, out);
+    endtask
+
+    // one capture of BIST_STATUS from Run-Test/Idle, back to Run-Test/Idle
+    task status_scan(output logic [255:0] status, output longint capture_cycle);
+      bit out;
+      bit running;
+      running = clk_running;
+      if (tap_pause)
+        clk_running = 0;
+      tap_clock(1, 0, out);
+      tap_clock(0, 0, out);
+      tap_clock(0, 0, out);
+      capture_cycle = cycle;
+      status = '0;
+      for (int i = 0; i < BIST_STATUS_W; i++) begin
+        tap_clock(i == BIST_STATUS_W - 1, 0, out);
+        status[i] = out;
+      end
+      tap_clock(1, 0, out);
+      tap_clock(0, 0, out);
+      clk_running = running;
+    endtask
+
+    // After the readies have fallen. Pixels whose beat and window were both taken must be appended,
+    // and requests taken must be answered, by the first capture that shows BIST active or done.
+    // BIST must then pass, and its exit reset the engine.
+    task entry_finish(input string where);
+      logic [255:0] status;
+      logic [255:0] result;
+      logic [IR_W-1:0] captured;
+      longint capture_cycle;
+      longint due;
+      int pairs;
+      bit judged;
+      pairs = pairs_taken();
+      model.truncate(pairs);
+      tap_ir(IR_BIST_STATUS, captured);
+      result = '0;
+      judged = 0;
+      due = select_cycle + 400;
+      // Each scan is copied, and only the copy is read. The simulator has read a scan's output as
+      // zero after such a loop, once a function had taken it inside the loop.
+      while (!result[226] && cycle - select_cycle < 20000) begin
+        idle_until(due);
+        status_scan(status, capture_cycle);
+        result = status;
+        if (!judged && (result[225] || result[226])) begin
+          judged = 1;
+          if (appended_count(pairs) != pairs - trial_first)
+            fail($sformatf("%s: %0d of %0d pixels taken before the hold appended when BIST was active", where,
+                           appended_count(pairs), pairs - trial_first));
+          if (mm_out.size() != 0)
+            fail($sformatf("%s: %0d map-manager requests unanswered when BIST was active", where, mm_out.size()));
+        end
+        due = (due < select_cycle + 2600) ? select_cycle + 2600 : capture_cycle + 300;
+      end
+      $display("NOTE %s: %0d pixels paired before the hold, %0d appended, status %0d cycles after the select: %s",
+               where, pairs - trial_first, appended_count(pairs), capture_cycle - select_cycle, status_text(result));
+      if (!result[226])
+        fail($sformatf("%s: BIST not done %0d cycles after the select", where, cycle - select_cycle));
+      for (int m = 0; m < MACROS; m++)
+        if (result[9*m+8])
+          fail($sformatf("%s: macro %0d failed BIST at address %0d without a fault", where, m, result[9*m+:8]));
+      if (!readies_low())
+        fail($sformatf("%s: readies high during BIST", where));
+      bist_exit(where);
+      meas_hold = 0;
+      win_hold = 0;
+      evt_block = 0;
+    endtask
+
+    task wait_taken(input bit measurement, input string where);
+      longint start;
+      start = cycle;
+      while ((measurement ? meas_pixels_accepted - accepted_base : win_accepted - win_base) == 0) begin
+        @(posedge clk);
+        if (cycle - start > 200) begin
+          fail($sformatf("%s: the %s was not taken", where, measurement ? "measurement beat" : "window"));
+          return;
+        end
+      end
+    endtask
+
+    // one beat without its partner
+    task unpaired_trial(input bit measurement);
+      string where;
+      where = measurement ? "measurement beat without its window" : "window without its measurement beat";
+      trial_first = model.next_seq();
+      meas_hold = !measurement;
+      win_hold = measurement;
+      push_blank();
+      wait_taken(measurement, where);
+      repeat (20) @(posedge clk);
+      select_write(1);
+      watch_fall(where);
+      entry_finish(where);
+    endtask
+
+    // measurement beat first, its window at the given position
+    task late_window_trial(input int position);
+      string where;
+      where = $sformatf("window taken %0d edges before the readies fell", position);
+      trial_first = model.next_seq();
+      win_hold = 1;
+      push_blank();
+      wait_taken(1, where);
+      repeat (20) @(posedge clk);
+      win_take_cycle = -1;
+      select_write(1);
+      fork
+        watch_fall(where);
+        begin
+          wait_release(position, where);
+          win_hold = 0;
+        end
+      join
+      check_position("window", win_take_cycle, position, where);
+      entry_finish(where);
+    endtask
+
+    // beat, window and a map-manager load, all at the given position
+    task last_edge_trial(input int position);
+      string where;
+      where = $sformatf("pixel and load taken %0d edges before the readies fell", position);
+      trial_first = model.next_seq();
+      meas_hold = 1;
+      win_hold = 1;
+      push_blank();
+      repeat (2) @(posedge clk);
+      win_take_cycle = -1;
+      mm_take_cycle = -1;
+      select_write(1);
+      fork
+        watch_fall(where);
+        begin
+          wait_release(position, where);
+          meas_hold = 0;
+          win_hold = 0;
+          mm_load(random_load());
+        end
+      join
+      check_position("measurement beat", last_pixel_cycle, position, where);
+      check_position("window", win_take_cycle, position, where);
+      check_position("map-manager load", mm_take_cycle, position, where);
+      entry_finish(where);
+    endtask
+
+    task release_events(input int delay);
+      repeat (delay) @(posedge clk);
+      evt_block = 0;
+      evt_ready_pct = 100;
+    endtask
+
+    task test_bist_entry();
+      // room for pixels that owe an event
+      localparam int OWED_LIMIT = 8 + 8 * LANES + 16;
+      cfg_t c;
+      longint last_taken;
+      int still;
+      tck_stop();
+      power_up();
+      tap_check_en = 1;
+      tap_pause = 1;
+      tck_start();
+      tap_write(IR_TEST_SEL, 2, 256'b01);
+
+      case_begin("bist-entry-unpaired", "a beat taken without its partner: BIST starts and passes, the streams restart at a tile");
+      unpaired_trial(1);
+      unpaired_trial(0);
+      traffic_check("after unpaired beats");
+      case_end();
+
+      case_begin("bist-entry-late-window", "beat taken, its window at the last edges before the hold: appended before BIST");
+      tile_length = 1;
+      for (int position = 3; position >= 1; position--)
+        late_window_trial(position);
+      case_end();
+
+      case_begin("bist-entry-last-edge", "beat, window and load taken together at the last edges: appended and answered");
+      for (int position = 2; position >= 1; position--)
+        last_edge_trial(position);
+      tile_length = TILE_PIXELS;
+      case_end();
+
+      // The configuration beat waits at the head of the FIFO for the first 30 appends, with the six
+      // pixels behind it, when the hold rises.
+      case_begin("bist-entry-config", "events held, 30 pixels, a new frame stamp, 6 pixels: all 36 appended before BIST");
+      trial_first = model.next_seq();
+      evt_block = 1;
+      repeat (30) push_blank();
+      c = CFG_RESET;
+      c.frame_stamp = 8'd7;
+      push_cfg(c);
+      repeat (6) push_blank();
+      wait_streams_empty("configuration behind appends");
+      repeat (100) @(posedge clk);
+      select_write(1);
+      fork
+        watch_fall("configuration behind appends");
+        release_events(20);
+      join
+      entry_finish("configuration behind appends");
+      case_end();
+
+      case_begin("bist-entry-full", "events held until the intake stops: every pixel taken appended before BIST");
+      trial_first = model.next_seq();
+      evt_block = 1;
+      repeat (60) push_blank();
+      last_taken = meas_pixels_accepted;
+      still = 0;
+      while (still < 200 && meas_pixels_accepted - accepted_base < 60) begin
+        @(posedge clk);
+        still = (meas_pixels_accepted == last_taken) ? still + 1 : 0;
+        last_taken = meas_pixels_accepted;
+      end
+      $display("NOTE intake stopped after %0d pixels with the events held", meas_pixels_accepted - accepted_base);
+      if (meas_pixels_accepted - accepted_base > OWED_LIMIT)
+        fail($sformatf("%0d pixels taken with the events held, the engine has room for %0d",
+                       meas_pixels_accepted - accepted_base, OWED_LIMIT));
+      select_write(1);
+      fork
+        watch_fall("intake full");
+        release_events(20);
+      join
+      entry_finish("intake full");
+      case_end();
+
+      case_begin("bist-entry-traffic", "BIST selected four times in appends at full rate: every pixel taken appended");
+      for (int round = 0; round < 4; round++) begin
+        string where;
+        where = $sformatf("select %0d in traffic", round);
+        trial_first = model.next_seq();
+        pump_start(GEN_BLANK, 8);
+        repeat ($urandom_range(150, 400)) @(posedge clk);
+        select_write(1);
+        watch_fall(where);
+        pump_halt();
+        entry_finish(where);
+      end
+      traffic_check("after BIST in traffic");
       case_end();
     endtask
 
@@ -2723,6 +3072,121 @@ module sfu_tb;
     endtask
 
     // ---------------------------------------------------------------------------------------------
+    // BIST status through a core reset
+
+    bit scan_captured;
+
+    // done 0, or done 1 with the run's results: the faulty macro flagged at its first failing address
+    function void check_capture(input logic [255:0] word, input int macro, input int address, input string where);
+      bit wrong;
+      if (!word[226])
+        return;
+      wrong = 0;
+      for (int m = 0; m < MACROS; m++)
+        if (word[9*m+8] != (m == macro) || (m == macro && word[9*m+:8] != 8'(address)))
+          wrong = 1;
+      if (wrong)
+        fail($sformatf("%s: BIST_STATUS read %s (macro %0d address %0d), expected done 0 or macro %0d failing at %0d",
+                       where, status_text(word), macro, word[9*macro+:8], macro, address));
+    endfunction
+
+    task poll_until_done(input longint started, input int macro, input int address, input string where);
+      logic [255:0] status;
+      longint capture_cycle;
+      longint due;
+      bit done;
+
+      // done is kept in a flag, because the simulator read the scan as zero after the loop once
+      // check_capture had taken it
+      done = 0;
+      due = started + 2500;
+      while (!done && cycle - started < 20000) begin
+        idle_until(due);
+        status_scan(status, capture_cycle);
+        check_capture(status, macro, address, where);
+        done = status[226];
+        due = capture_cycle + 300;
+      end
+      if (!done)
+        fail($sformatf("%s: BIST not done %0d cycles after it was started", where, cycle - started));
+    endtask
+
+    // The synchronized reset reaches the BIST controller on the second clk edge after rst_n falls,
+    // and it is placed the given time before the capture (after it, when negative). From Run-Test/Idle
+    // the capture edge is the fifth rising edge of tck, 4.5 periods after the first falling one.
+    task reset_capture(input real offset, input int macro, input int address);
+      logic [255:0] status;
+      real capture_time;
+      real arrival;
+      string where;
+      bit out;
+      scan_captured = 0;
+      fork
+        begin
+          tap_clock(0, 0, out);
+          tap_clock(0, 0, out);
+          tap_clock(1, 0, out);
+          tap_clock(0, 0, out);
+          tap_clock(0, 0, out);
+          capture_time = $realtime;
+          scan_captured = 1;
+          status = '0;
+          for (int i = 0; i < BIST_STATUS_W; i++) begin
+            tap_clock(i == BIST_STATUS_W - 1, 0, out);
+            status[i] = out;
+          end
+          tap_clock(1, 0, out);
+          tap_clock(0, 0, out);
+        end
+        begin
+          @(negedge tck);
+          #(tck_period * 4.5 - offset - clk_period * 3);
+          @(posedge clk);
+          #(clk_period * 0.15);
+          set_rst_n(0);
+          repeat (2) @(posedge clk);
+          arrival = $realtime;
+          wait (scan_captured);
+          clk_running = 0;
+        end
+      join
+      clk_running = 1;
+      where = $sformatf("capture %0.2f ns after the reset reached the BIST controller", capture_time - arrival);
+      $display("NOTE %s: %s", where, status_text(status));
+      check_capture(status, macro, address, where);
+      repeat (4) @(posedge clk);
+      set_rst_n(1);
+      engine_restart();
+    endtask
+
+    task test_bist_reset();
+      real offsets [9] = '{-35.0, -1.0, 0.3, 5.0, 35.0, 45.0, 75.0, 85.0, 125.0};
+      int expected;
+      logic [IR_W-1:0] captured;
+      tck_stop();
+      power_up();
+      tap_check_en = 1;
+      tap_pause = 1;
+      tck_start();
+
+      case_begin("bist-status-reset", "rst_n while BIST_STATUS is polled after a failing run: done 0 or the run's results");
+      inject(macro_path(0), FAULT_STUCK_0, 77, 40);
+      expected = march_first_fail(macro_depth(0), macro_width(0), 2'b01);
+      tap_write(IR_TEST_SEL, 2, 256'b01);
+      select_write(1);
+      tap_ir(IR_BIST_STATUS, captured);
+      poll_until_done(select_cycle, 0, expected, "first run");
+      foreach (offsets[i]) begin
+        reset_capture(offsets[i], 0, expected);
+        poll_until_done(cycle, 0, expected, $sformatf("run after reset %0d", i));
+      end
+      remove();
+      bist_exit("status after resets");
+      traffic_check("after the resets in BIST");
+      case_end();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
     // clock controller
 
     // one capture: scan_en high with test_clk still, then low; the controller gives two clk pulses
@@ -2850,6 +3314,7 @@ module sfu_tb;
       meas_pixels_accepted = 0;
       win_accepted = 0;
       last_pixel_cycle = 0;
+      win_take_cycle = -1;
       win_lead_max = 0;
       meas_lead_max = 0;
       evict_after_seq.delete();
@@ -2882,6 +3347,7 @@ module sfu_tb;
       mm_was_stalled = 0;
       mm_held = '0;
       mm_responses = 0;
+      mm_take_cycle = -1;
       loaded_log.delete();
       mm_last_status = '0;
 
@@ -2894,6 +3360,11 @@ module sfu_tb;
       pump_stop = 0;
       pumping = 0;
       accepted_base = 0;
+      win_base = 0;
+      trial_first = 0;
+      select_cycle = 0;
+      fall_cycle = -1;
+      fall_offset = -1;
       sweep_direction = 1;
       sweep_rate = 0.1;
       for (int b = 0; b < 16; b++)
@@ -2983,12 +3454,14 @@ module sfu_tb;
         control.test_tap();
       end
       "bist": begin
-        cycle_limit = 40000;
+        cycle_limit = 100000;
         control.test_bist();
+        control.test_bist_entry();
       end
       "faults": begin
-        cycle_limit = 60000;
+        cycle_limit = 100000;
         control.test_faults();
+        control.test_bist_reset();
       end
       "capture": begin
         cycle_limit = 10000;
