@@ -130,8 +130,9 @@ IDCODE         0001    32      ``0x15F01001``
 BIST_CTRL      1000    1       BIST select, read and write; reset 0
 BIST_STATUS    1001    227     read only: done, active, then per macro 24 to 0 a
                                fail flag and the first failing address (8 bits)
-TEST_SEL       1010    2       BIST backgrounds: bit 0 solid, bit 1 alternating;
-                               reset 11
+TEST_SEL       1010    2       BIST backgrounds, read and write: bit 0 solid,
+                               bit 1 alternating, and 00 runs the solid
+                               background alone; reset 11
 BYPASS         1111    1       bypass; every unlisted code selects it too
 =============  ======  ======  ====================================================
 
@@ -140,10 +141,12 @@ and TEST_SEL. TEST_SEL must be written before BIST_CTRL is set, because the
 BIST controller samples the backgrounds when it sees the select.
 
 A BIST run, as the tester sees it: write TEST_SEL, write 1 to BIST_CTRL,
-read BIST_STATUS until done is 1 (about 5,300 core cycles after the engine
-goes quiet), read the fail flags and addresses, then write 0 to BIST_CTRL.
-The engine resets itself and clears the map, and the readies rise 257 core
-cycles after the exit.
+read BIST_STATUS until done is 1, read the fail flags and addresses, then
+write 0 to BIST_CTRL. Done rises at the controller 5,130 core cycles after
+the first cycle in which the engine is quiet (2,570 with one background), and
+then crosses into ``tck`` in two ``tck`` cycles. After the exit the engine
+resets itself and clears the map, and the readies rise 257 core cycles after
+the exit.
 
 Handshake timing
 ----------------
@@ -151,16 +154,20 @@ Handshake timing
 ======================  ============================================================
 event                   timing
 ======================  ============================================================
-pixel to write-back     about 30 cycles from the beat's acceptance without contention
-                        (skid buffer, FIFO, window read, depth gate, check, 24-cycle
-                        read-modify-write loop)
-append event            after the append's bank write is granted
+append event            ``evt_valid`` rises 25 cycles after the cycle in which the
+                        measurement beat is taken, if its window was taken in an
+                        earlier cycle, and otherwise 26 cycles after the cycle in
+                        which the window is taken (no other traffic, event FIFO
+                        empty). The event is made once the append's bank write
+                        is granted.
 map-manager response    a few cycles after the request; an evict waits as long as
-                        its index is in flight
+                        its index is in flight. ``mm_req_ready`` rises in the cycle
+                        after the response is taken.
 readies after reset     first high after edge 257 counted from the first core edge
                         that sees the reset released (behind the synchronizer)
 BIST entry              after the hold, when every pipeline, the in-flight set and
-                        the event FIFO are empty
+                        the event FIFO are empty and no map-manager response waits
+                        to be taken
 ======================  ============================================================
 
 Where requests meet
@@ -184,6 +191,8 @@ map-manager evict and lane             An evict of an index in flight waits. Bot
                                        the culled record, finds no match there, and is fused
                                        into another candidate or appended.
 map-manager evict and sweeper          Both in one cycle: the evict enters, the sweeper skips.
+map-manager evict and configuration    The culled record carries the stamp in force when its
+beat                                   write is granted. The order is free.
 map-manager load and appends           Loads and appends take indices from the same free queue,
                                        loads first. No index is handed out twice.
 appends and the free queue             An append waits for the refill scan while any index is
@@ -207,12 +216,18 @@ event FIFO full                        The unit with an event waits: appends, cu
                                        owe an event: eight in the event FIFO, eight in each
                                        lane's slots, and sixteen between the port and the lanes
                                        or in the allocator.
-BIST select during traffic             The readies fall, what is in flight completes, and the
-                                       macros are taken when the engine is quiet. Pixels on the
-                                       ports wait.
+BIST select during traffic             The readies fall. A pixel whose measurement beat and
+                                       window have both been taken by then completes before
+                                       BIST takes the macros. A beat whose partner has not been
+                                       taken is discarded at the exit. A map-manager request
+                                       that has been taken is answered.
 BIST exit, trst_n during BIST          The engine resets and clears. Buffered windows and
                                        queued indices are discarded, and both streams restart at
-                                       the first pixel of a tile.
+                                       the first pixel of a tile. A beat held on a port through
+                                       the exit is taken first after it, so a source holds only
+                                       the first pixel of a tile, on both streams, when the
+                                       select is cleared. The sources therefore finish a tile
+                                       and offer nothing more until the readies have fallen.
 rst_n during BIST                      The run aborts and the results are cleared. BIST starts
                                        again after the clear if the select is still set.
 =====================================  ==========================================================

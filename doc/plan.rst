@@ -117,7 +117,8 @@ Event
 =======  ======  ============================================================
 bits     field   meaning
 =======  ======  ============================================================
-31:0     seq     pixel sequence number (append, map full, tile misaligned)
+31:0     seq     pixel sequence number (append, map full, tile misaligned),
+                 zero for a cull
 39:32    --      zero
 47:40    stamp   current frame stamp when the event was made
 59:48    index   surfel index (append, cull), otherwise zero
@@ -134,11 +135,12 @@ Data flow
 Intake
 ~~~~~~
 
-Both streams have a skid buffer at the port, so the readies are registered.
 Windows are written into the window buffer as they arrive. Measurement beats
 enter a FIFO of eight beats, and the intake pairs the beat at its head with
 the next window in order. The pair goes to the depth gate with the pixel's
-sequence number.
+sequence number. The window stream has a two-entry buffer at the port. The
+measurement FIFO's ready is registered, so at most eight measurement beats
+are taken ahead of their windows.
 
 A configuration beat at the head of the FIFO waits until every earlier pixel
 has been written back or appended (depth gate, dispatch, lanes and allocator
@@ -161,11 +163,12 @@ Eight ``fakeram7_64x256`` macros form two sides of four. A side holds one tile
 in two macro pairs, each pair 512 bits wide and 64 deep. Window *n* of a tile
 (from 0) goes to pair ``n[0]`` at address ``n[6:1]`` of the side being
 written. The side switches at the end of every tile. A side can be written
-again only when every window in it has been read, so the window stream can
-lead by one full tile and part of the next. A read reaches the macros one
-cycle after the request, the macros drive the data in the cycle after that,
-and the selected pair is registered at its end, so the window is ready three
-cycles after the request. Only the selected 512 bits are registered.
+again only when every window in it has been read. The window stream can run
+ahead of the measurement stream by both sides (two tiles) and the two windows
+of the port buffer. A read reaches the macros one cycle after the request,
+the macros drive the data in the cycle after that, and the selected pair is
+registered at its end, so the window is ready three cycles after the
+request. Only the selected 512 bits are registered.
 
 A write and a read can meet on one pair only when both are on the same side.
 The read wins and the window waits in a two-entry buffer at the port, whose
@@ -222,7 +225,9 @@ sweeper                       2             check to the cycle after the
                                             write
 map-manager port              2             check (evict) or index taken
                                             (load) to the cycle after the
-                                            write, or to the response
+                                            write, or, when nothing is
+                                            written, to the cycle in which
+                                            the response is made
 ============================  ============  =================================
 
 That is 138 entries at four lanes. A lane's four candidate indices enter
@@ -412,10 +417,12 @@ that index always lands after the free.
 Sweeper
 -------
 
-The sweeper walks the indices 0 to 4,095 and back to 0, one index at a time,
-using only bank cycles that no other requester wants. For each index it
-checks the in-flight set. A blocked index is skipped. Otherwise it holds an
-entry, reads the record, and decides:
+The sweeper walks the indices upward from 0 to 4,095 and starts again at 0,
+one index at a time, using only bank cycles that no other requester wants.
+It visits one index about every eight cycles when it has the banks, a pass
+in about 33,000 cycles. For each index it checks the in-flight set. A
+blocked index is skipped. Otherwise it holds an entry, reads the record, and
+decides:
 
 * a live record with ``conf < cull_conf`` and an age
   ``(frame_stamp - stamp) mod 256`` greater than ``cull_window`` is written
@@ -428,11 +435,12 @@ It drops its entry the cycle after the write, or once it has decided not to
 write. Free records and queued indices are never written (a queued index has
 a free record).
 
-A culled index is freed only two frames after its cull. The window stream can
-lead by one tile, so when the frame stamp first moves on after a cull, windows
-rendered before the cull may still be buffered. Waiting one more frame stamp
-ensures that every window naming the index has been consumed before it is
-reused (plan review case 3). An index map rendered before a cull therefore
+A culled index is freed at the first visit at which its age is at least 2.
+Windows can be buffered well ahead of their measurements (see Window buffer),
+so when the frame stamp first moves on after a cull, windows rendered before
+the cull may still be waiting. Waiting one more frame stamp ensures that
+every window naming the index has been consumed before it is reused (plan
+review case 3). An index map rendered before a cull therefore
 never names a reused index.
 
 Map-manager port
@@ -515,7 +523,9 @@ map-manager port are cleared, the event FIFO is emptied and the configuration
 returns to its reset values. After the engine reset, the engine writes every
 record free and clears the bitmap in 256 cycles, and every ready stays low
 until that clear is done. Both streams must then restart at the first pixel
-of a tile.
+of a tile. A beat held on a port through the reset is taken first when the
+readies rise, so a source then holds either nothing or the first pixel of a
+tile, on both streams.
 
 The readies rise at a fixed time after reset. Counting the core clock edges
 from the first one that samples ``rst_n`` high behind the synchronizer (in
@@ -562,10 +572,25 @@ Memory BIST
 The TAP's BIST select is synchronized into ``clk``. The controller then raises
 its hold, which lowers ``meas_tready``, ``win_tready`` and ``mm_req_ready``
 one cycle later and stops the sweeper. The ports' hold is a register, so a
-transfer can still be taken in the first cycle of the hold. It is then
-completed like any other before the engine counts as quiet. It waits until the engine is quiet (every pipeline
-empty, the in-flight set empty and the event FIFO drained), then takes all 25
-macros and runs March C- with two data backgrounds on all of them at once:
+transfer can still be taken in the first cycle of the hold.
+
+Apart from the sweeper, the hold stops only the three ports. The window
+buffer keeps writing windows from its port buffer into the macros, and the
+intake keeps reading them, until BIST owns the macros. The engine counts as busy
+while a window in the port buffer can be written, while a configuration beat
+waits at the head of the measurement FIFO, and while a measurement beat in
+the FIFO can be paired with a window in the buffer. Every pixel whose
+measurement beat and window were both taken therefore completes, and its
+event is sent, before BIST takes the macros. A beat whose partner was not
+taken is discarded by the exit's engine reset, and BIST does not wait for
+it. That covers a measurement beat without its window, a window without its
+measurement beat, and every beat queued behind such a measurement beat,
+configuration beats included.
+
+The controller waits until the engine has been quiet for two cycles (every
+pipeline empty, the in-flight set empty, the event FIFO drained and no
+map-manager response waiting to be taken), then takes all 25 macros and runs
+March C- with two data backgrounds on all of them at once:
 
 .. code-block:: text
 
@@ -575,14 +600,15 @@ The addresses run over 0 to 255. A macro of 64 words takes part only in
 addresses 0 to 63, which keeps each element's address order. Background 0 is
 solid (every bit equal to the element's value) and background 1 alternating
 (bit *k* is the element's value XOR *k*\ [0]). One operation takes one cycle,
-so both backgrounds take 10 x 256 x 2 = 5,120 cycles, about 5,300 with the
-entry and the compare pipeline, well inside the 20,000 cycles allowed.
+so both backgrounds take 10 x 256 x 2 = 5,120 cycles, and the two cycles that
+confirm the engine quiet and the eight that drain the compare pipeline add
+ten more, well inside the 20,000 cycles allowed.
 
 Each collar compares read data with the expected pattern two cycles after
 the read, keeps a sticky fail flag, and keeps the address of the first
 failing read. The window buffer's macros have no read-data register, so
 their collars compare the macro output a cycle earlier into one flag per
-32-bit group and combine the flags at the same point. The results stay until the next BIST start or core reset.
+32-bit group and combine the flags at the same point.
 
 March C- detects stuck-at faults, transition faults in both directions,
 coupling faults between any two cells, and address decoder faults. Bridges
@@ -608,8 +634,9 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tdo`` and
 ``tdo_en`` change on the falling edge of ``tck``, so ``tdo_en`` is high from
 the falling edge after entering Shift-IR or Shift-DR to the falling edge
-after leaving it. The register
-captures ``0001`` and selects IDCODE in Test-Logic-Reset.
+after leaving it. The instruction register captures ``0001`` and selects
+IDCODE in Test-Logic-Reset. Test-Logic-Reset, by ``trst_n`` or by TMS,
+returns BIST_CTRL to 0 and TEST_SEL to 11.
 
 =============  ======  ==========  ==========================================
 instruction    code    DR length   data register
@@ -628,8 +655,13 @@ BIST_STATUS is, from the most significant bit: done, active, then for macros
 24 down to 0 a fail flag followed by an 8-bit first failing address. Macros
 0 to 15 are the surfel banks, 16 to 23 the window macros (side 0 pair 0 low
 and high half, side 0 pair 1 low and high, then side 1 the same) and 24 the
-bitmap. The done bit is synchronized into ``tck``. The results are stable
-once done is 1, and are valid only then.
+bitmap. Active means that BIST owns the macros, from the start of the march
+to the exit. The done bit is synchronized into ``tck``. The results are
+stable once done is 1, and are valid only then. Done and active read 0 from
+the exit on, so the results are read before BIST_CTRL is written 0. A core
+reset clears the synchronized done bit at once, a core cycle before the
+controller clears done and two before the collars clear their results, so
+BIST_STATUS reads either done 0 or done 1 with the results of the run.
 
 Scan
 ----
