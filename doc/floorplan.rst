@@ -185,10 +185,11 @@ The flow builds this tree itself (run 13 in ``runs/``). A trunk of three
 levels of quarters, with a repeater every 150 um, ends in taps, and below
 each tap a region gate copy or a stage buffer drives the word gates and leaf
 buffers of its registers. The router does not keep a double-width rule in
-this kit, so the trunk runs at single width on M6 and M7. The final layout
-reads 374 ps of insertion at SS, within the limit. The 40 ps of the root
-are about 80 ps there, since the port's buffer, the controller's gate and
-its OR come first, and the last buffer and gates take about 85 ps.
+this kit, so the trunk runs at single width on M6 and M7.
+The layout handed off, run 15, reads 379.9 ps of insertion at SS and 271.1 ps at FF.
+The 40 ps of the root are about 80 ps there, since the port's buffer, the
+controller's gate and its OR come first, and the last buffer and gates take
+about 85 ps.
 
 Clock gates sit at the taps of the tree, where each replaces a buffer level
 rather than adding one, so gating costs nothing beyond the last-stage 60 ps.
@@ -304,8 +305,8 @@ in-flight set           32 x LANES + 6 + 2 + 2                      138 at four 
 slot span               check at -3 to after the write at 22        about 26 cycles
 slots per lane          26 / 4 gives 7, plus one for contention     8
 bank load               4 reads and 1 write a cycle, 16 banks       5/16 at four lanes
-memory BIST             10N x 256 x 2 backgrounds, under 20,000     5,120 cycles, about
-                                                                    5,300 with entry
+memory BIST             10N x 256 x 2 backgrounds, under 20,000     5,120 cycles, 5,130
+                                                                    from quiet to done
 clear after reset       one row of every bank a cycle               256 cycles
 scan chains             lengths differ by at most one flop          16
 ======================  ==========================================  =====================

@@ -19,9 +19,8 @@ spine ends beside the clock generator. The pin lies within 10 um of the
 corner and ``test_clk`` beside it. The block's own tree starts at the on-chip
 clock controller next to the pins, and its insertion delay from the ``clk``
 pin is specified at most 380 ps at the slow corner, to balance with the
-neighbouring blocks. The present layout misses that: 481 ps at SS and 317 ps
-at FF (run 8 in ``runs/``), and the chip tree must allow for it until the
-block's tree is rebuilt.
+neighbouring blocks.
+The layout handed off, run 15, reads 379.9 ps at SS and 271.1 ps at FF.
 
 ``tck`` is asynchronous to ``clk``. All crossings between them inside the
 block are synchronized, so the two need no relation at the top.
@@ -58,11 +57,21 @@ order follows the order written by the floorplan script.
 Rendering and the map manager
 -----------------------------
 
-The engine frees a culled index two frame stamps after the cull. That is safe
-only if every index map used in frame *f* was rendered no earlier than frame
-*f - 1* from a map to which every cull event had been applied, so the
-renderer must apply cull events before it renders the next frame's index
-maps. Events and map-manager responses are not ordered with each other.
+The engine frees a culled index two frame stamps after the cull at the
+earliest, so the index maps used in frame *f* must be rendered from a map to
+which every cull of stamp *f - 2* and earlier has been applied. The renderer
+applies an evict to its own map when it requests it.
+
+The renderer can tell from the event port when it has every cull event of
+stamp *f - 2* and earlier, provided ``evt_ready`` is held high from the
+transfer of the configuration beat that sets stamp *f - 1* until the first
+event of stamp *f - 1* or later has been taken. Every such cull event then
+arrives before that event, so once the renderer has taken that event and
+applied the cull events before it, it can render the index maps of frame
+*f*. A frame without events gives no such sign, and the renderer then waits
+for a later event. If ``evt_ready`` is low in that span, a cull event can
+follow events of later stamps by any number of cycles. Events and
+map-manager responses are not ordered with each other.
 
 Test
 ----
@@ -76,7 +85,7 @@ Production test uses three features:
   controller gives exactly two ``clk`` pulses. Each chain inverts at every
   flop.
 * Memory BIST on all 25 macros, run through the TAP (see :doc:`interface`).
-  It takes about 5,300 core cycles and reports a fail flag and the first
+  It takes about 5,100 core cycles and reports a fail flag and the first
   failing address per macro.
 * The TAP's IDCODE is ``0x15F01001``. Its manufacturer field is zero and
   must be set at chip integration.
