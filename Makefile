@@ -14,7 +14,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 
 .PHONY: ci bench early equivalence equivalence-flat all synth macro_views floorplan power_grid taps scan_swap clock_gates place picture check-floorplan clean FORCE
-.PHONY: views loop-report ci-checks ci-bench ci-layout layout-signoff gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization check-reset
+.PHONY: views loop-report ci-checks ci-bench ci-layout layout-signoff routing-fault gatesim-ci signoff power-sources check-power-sources cts groute droute eco gds routed-picture check-layout check-clock check-vt check-hold check-utilization check-reset
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan gds views routed-picture loop-report
@@ -230,11 +230,25 @@ bench:
 early: $(FLOW)/place/sfu.odb
 	$(SIGNOFF) --early $(FLOW)/place/sfu.def --out build/signoff/early
 
-# sign-off's macro, grid and slack checks on the routed design (placement is in the early run,
-# and the eco stage fails on any router violation); a miss passes only while signoff/pending
-# lists it
+# sign-off's macro, grid, routing and slack checks on the routed design (placement is in the
+# early run); a miss passes only while signoff/pending lists it
 layout-signoff: $(FLOW)/gds/sfu.gds
-	$(SIGNOFF) --only macros,grid,slack --out build/signoff/layout
+	$(SIGNOFF) --only macros,grid,routing,slack --out build/signoff/layout
+
+# The routing check on a copy of the final DEF with one net's wires removed must fail on that
+# net. About 20 minutes, outside CI.
+ROUTING_FAULT := build/routing_fault
+routing-fault: tests/cases/unrouted_net.py
+	rm -rf $(ROUTING_FAULT); mkdir -p $(ROUTING_FAULT)/eco $(ROUTING_FAULT)/synth $(ROUTING_FAULT)/gds
+	ln -s $(abspath $(FLOW)/synth/sfu.v) $(ROUTING_FAULT)/synth/sfu.v
+	ln -s $(abspath $(FLOW)/gds/sfu.gds) $(ROUTING_FAULT)/gds/sfu.gds
+	python3 tests/cases/unrouted_net.py $(FLOW)/eco/sfu.def $(ROUTING_FAULT)/eco/sfu.def > $(ROUTING_FAULT)/net.txt
+	signoff run signoff/sfu.toml -D flow=$(ROUTING_FAULT) -j $(THREADS) --only routing --out build/signoff/routing_fault \
+	    > $(ROUTING_FAULT)/signoff.log 2>&1; \
+	net=$$(cat $(ROUTING_FAULT)/net.txt); tr '\r' '\n' < $(ROUTING_FAULT)/signoff.log | grep -E '^(PASS|FAIL) |^SIGNOFF'; \
+	if tr '\r' '\n' < $(ROUTING_FAULT)/signoff.log | grep -q '^FAIL  routing' && grep -rqF "$$net" build/signoff/routing_fault/report.json; then \
+	    echo "PASS routing-fault: the routing check fails on net $$net without its wires"; \
+	else echo "FAIL routing-fault: the routing check did not fail on net $$net"; exit 1; fi
 
 # the short gate-level runs on the final netlist
 gatesim-ci:

@@ -148,8 +148,8 @@ reason = "BIST done crosses into tck and the TAP's BIST select into clk through 
 scheme = "other"
 from = ["u_rst_sync.sync_n"]
 to = ["u_tap.done_meta", "u_tap.done_sync"]
-modes = ["func", "bist"]
-reason = "the synchronized core reset clears the TAP's two done stages asynchronously within one core period, a core cycle before the controller clears done and two before the collars clear their results; done is 0 at its release"
+modes = ["func", "bist", "capture"]
+reason = "the synchronized core reset clears the TAP's two done stages asynchronously within one core period, a core cycle before the controller clears done and two before the collars clear their results, and done is 0 at its release; in test mode the bypass passes rst_n, which the tester changes with the clocks stopped"
 
 [[crossing]]
 scheme = "qualified"
