@@ -116,6 +116,8 @@ foreach inst [$block getInsts] {
 proc clear_spot {x y} {
     global macro_boxes block
     set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 1), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin] + 1), [$core yMax] - 1)}]
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue

@@ -14,6 +14,27 @@ estimate_parasitics -placement
 # every switching port gets a buffer of its own
 buffer_ports
 
+# The clock controller and the buffers of clk and test_clk go beside the clock pins, where
+# the tree starts, and are legalized there with the rest. Timing-driven placement drew them
+# 70 um west on one netlist, which put 25 ps more on every sink.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk] getBBox]
+set controller_x [expr {min(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMax])}]
+set controller_y [expr {min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax])}]
+set controller {}
+foreach inst [$block getInsts] {
+    if {[string first u_occ. [$inst getName]] == 0} { lappend controller $inst }
+}
+foreach port {clk test_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] { lappend controller [$iterm getInst] }
+}
+foreach inst $controller {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$controller_x - [$box dx]}] [expr {$controller_y - [$box dy]}]
+}
+puts "placement: [llength $controller] controller and clock pin cells moved beside clk"
+
 # Repair leaves nets under case analysis unbuffered, so scan_en is freed for it and gets its
 # buffer tree, then held again for timing.
 unset_case_analysis [get_ports scan_en]
