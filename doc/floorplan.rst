@@ -94,9 +94,11 @@ bodies lie in that zone, and the intake channel must carry a placement
 blockage over its own part of it. The lowest W0 macro has its read-data pins
 in its southern 12.3 um, so the blockage moves their registers a little north
 of the pins. The first placement had no blockage, and 363 scan flops of the
-window buffer sat in the zone. The flow still has none: on run 15, 173
+window buffer sat in the zone. The flow still has none: on run 17, 318
 registers of window macro 0's read-data wrapper stand in the zone, which the
-floorplan check reports as an open rule.
+floorplan check reports as an open rule. Soft blockages in 5 um bands
+cleared the zone in a trial, but the registers they moved north became the
+tree's latest sinks and the insertion grew by 12 ps.
 
 ===================  =============  ===============  =======  ===============
 region               planned (um)   first synthesis  planned  first placement
@@ -146,13 +148,13 @@ Clock tree
 ``clk`` enters within 10 um of the northeast corner with ``test_clk`` beside
 it. Bank 7 fills that corner, so the nearest rows to the pins are at the
 north end of the pin channel between banks 6 and 7, about 20 um away. The
-clock controller (see :doc:`plan`, Clock root) is left to placement, which
-put its gates there on run 15, 25.5 um from the pins. The architecture asks
-for the clock root within 10 um of the pins, which this floorplan cannot
-give, so the floorplan check fails that rule and the item is open. On a
-trial netlist placement drew the controller 160 um west, towards the test
-controls, and the tree's insertion grew by 64 ps, so a later placement
-should fix the controller's cells beside the pins. Shift, capture and BIST use the same tree behind the controller, and
+clock controller (see :doc:`plan`, Clock root) and the buffers of both
+clock pins are moved to the ``clk`` pin after global placement and
+legalized there, 21.3 um from the pins on run 17. Left to placement, they
+were drawn up to 160 um west, towards the test controls, and the tree's
+insertion grew by 11 to 64 ps. The architecture asks for the clock root
+within 10 um of the pins, which this floorplan cannot give, so the
+floorplan check fails that rule and the item is open. Shift, capture and BIST use the same tree behind the controller, and
 the macros' clock pins hang on the tree of the flops. The first synthesis has
 about 43,500 register sinks and 25 macro sinks.
 
@@ -186,7 +188,7 @@ levels of quarters, with a repeater every 150 um, ends in taps, and below
 each tap a region gate copy or a stage buffer drives the word gates and leaf
 buffers of its registers. The router does not keep a double-width rule in
 this kit, so the trunk runs at single width on M6 and M7.
-The layout handed off, run 15, reads 379.9 ps of insertion at SS and 271.1 ps at FF.
+The layout handed off, run 17, reads 384.7 ps of insertion at SS and 273.5 ps at FF.
 The 40 ps of the root are about 80 ps there, since the port's buffer, the
 controller's gate and its OR come first, and the last buffer and gates take
 about 85 ps.

@@ -33,9 +33,10 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 14     ``a9944e1``   2      ECO         107,845   +6.2       0             +8.5    203       0               51,500
 15     ``4fd59a6``   2      ECO         107,845   +6.5       0             +8.4    230       0               51,500
 16     ``cc271ab``   2      ECO         109,704   +17.7      0             +7.8    142       0               51,681
+17     ``63b9ca5``   2      ECO         107,023   +18.5      0             +8.1    234       0               51,427
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
-Run 15 is the design of record. Run 10 changed only the clock tree stage
+Run 17 is the design of record. Run 10 changed only the clock tree stage
 from run 9; it was first made on a branch (commit ``2114d6a``) and rebuilt
 from an empty build folder at commit ``2283771``, with the same figures.
 Run 11 times the port budgets as sign-off does, keeps a buffer at the clock
@@ -51,6 +52,11 @@ Run 16 aims synthesis at the clock and meets the placed bar (+1.6 ps), but
 its tree misses insertion (396.4 ps) and skew (64.7 ps) at SS, so it was not
 taken up (:doc:`synthesis_aim`; its row is the last of three tries, with
 the clock controller moved beside the clock pins, at placed -10.9 ps).
+Run 17 lays out the RTL after the BIST entry and status repair (commit
+``e2581f2``), with the clock controller moved beside the clock pins after
+global placement. It meets the placed bar (+2.5 ps) and misses the tree's
+limits at SS (384.7 ps insertion, 60.8 ps skew); four tree trials on the same
+netlist did no better (:doc:`bist_repair`).
 
 A placement trial on the same netlist (commit ``f6b4fb5`` with one setting
 of the layout tool's own added to ``tools/layout_settings.tcl``, which lets
@@ -64,7 +70,7 @@ Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`,
 :doc:`port_reference`, :doc:`tree_trials`, :doc:`whole_signoff`,
 :doc:`power_grid_straps`, :doc:`clock_trunk`, :doc:`node_spacing`,
-:doc:`rail_stubs`, :doc:`synthesis_aim`.
+:doc:`rail_stubs`, :doc:`synthesis_aim`, :doc:`bist_repair`.
 
 Equivalence
 -----------

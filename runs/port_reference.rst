@@ -36,7 +36,7 @@ Clock port. Run 10 removed the tree's root buffer ahead of the clock
 controller's gate to save about 20 ps, which left the gate on the port's net.
 
 Fixes (run 11, commit ``cb82e35``)
----------------------------------
+----------------------------------
 
 * After the tree, every stage that times or repairs reads the SDC again once
   its parasitics are read or estimated, and then the parasitics again. The

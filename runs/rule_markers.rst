@@ -35,7 +35,7 @@ repair leaves nets under case analysis alone. Routing had lengthened those
 nets since placement.
 
 Fixes (run 9, commit ``0db100a``)
---------------------------------
+---------------------------------
 
 * M9: four straps of 1.8 um under each bump column, VDD, VSS, VDD, VSS from
   the west, 2 um apart, all within the 16 um pad. The drop analysis is fed

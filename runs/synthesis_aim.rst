@@ -5,9 +5,10 @@ Run 16 changes only the synthesis settings (commit ``473aa46``) to close the
 placed-timing bar, which runs 11 to 15 missed at -44.7 ps. Placement then
 meets it, but the clock tree built on the new placement misses its insertion
 and skew limits, so the change was reverted on the main branch (commit
-``4d269a3``) and run 15 stays the design of record. The work is kept on
-branch ``tree16``, whose commit ``cc271ab`` holds the layout changes of 16d
-below. Timing is at SS with ideal clocks for placed figures and
+``4d269a3``). The layout changes of 16d to 16g were made on branch
+``tree16`` (commits ``cc271ab``, ``a5844eb`` and ``d3654fe``), which was not
+kept in the repository; run 17 takes up the controller move and the spot
+clamp of 16d (:doc:`bist_repair`). Timing is at SS with ideal clocks for placed figures and
 with the built tree and extracted parasitics for routed ones, as in the
 runs table.
 
