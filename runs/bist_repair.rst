@@ -88,6 +88,33 @@ capture clock path of a setup report to that macro (early derate), about
 buffer, the controller's gate and OR and two trunk buffers), and 175 ps in
 the four trunk runs down to the tap.
 
+Two more trials changed only the tree stage on run 17's placement. Run 18
+leaves out the root buffer, so the controller's OR drives the four quarter
+buffers itself: every sink came 13.8 ps earlier (370.9 ps) and the skew
+stayed (60.5 ps). The earliest sinks were then registers on leaf buffers
+with two to five loads, 10 to 20 ps ahead of the latest sink below their
+branch cell. Run 19 adds a leaf round after the scan stitch, so that the
+lockup latches' load is counted: each leaf cell 10 ps or more ahead of its
+branch's latest gets a BUFx4f ahead of it (180 on run 19).
+
+=================================  =========  =========  ==========  ==========  ==========
+run                                insertion  skew       insertion   skew FF     setup,
+                                   SS (ps)    SS (ps)    FF (ps)     (ps)        routed (ps)
+=================================  =========  =========  ==========  ==========  ==========
+17                                 384.7      60.8       273.5       53.9        +18.5
+18, no root buffer                 370.9      60.5       263.4       51.3        +18.2
+19, no root buffer, leaf round     370.5      56.1       262.2       49.5        +9.9
+=================================  =========  =========  ==========  ==========  ==========
+
+Run 19 meets both limits at both corners, with hold at +7.8 ps, 0 router
+violations, 156,252 cells, 14.5% SLVT, 6.04% hold-buffer area and 68.8%
+utilization. It came after the whole sign-off run on run 17 had started,
+and a whole run takes about three hours, so run 17 stays the design of
+record for now and the change stands in ``runs/tree19.patch`` (the tree
+stage of ``flow/cts.tcl``), not in the flow. Of sign-off, only the ir
+check has run on run 19 (``--only ir``, ``-j 4``): VDD 2.18% and VSS 1.97%,
+where run 17 read 2.13% and 2.42%.
+
 Run 17, routed (flow reports and own checks):
 
 ====================================  ==============  ==============
@@ -105,5 +132,5 @@ hold-buffer area                      5.60%           6.13%
 utilization after routing             68.5%           68.7%
 ====================================  ==============  ==============
 
-Not run: the tree trials 17a and 17c to 17e went through the ECO and the
-clock check only, with no sign-off run.
+Not run: the tree trials 17a, 17c to 17e and 18 went through the ECO and
+the own checks only, and run 19 through those and sign-off's ir check.
