@@ -2,12 +2,67 @@ Whole sign-off runs
 ===================
 
 ``signoff run signoff/sfu.toml --record`` ran whole on the routed design of
-run 15 (commit ``ba4f640``, ``-j 6``) and of run 12 (commit ``7ecde4a``,
-``-j 8``), and ended both times. A first run on run 15 at commit
-``4fd59a6`` was stopped after 1 h 7 min, once its slack check had failed
-only on the setup rows that ``signoff/pending`` still held when it
-started. Earlier runs on run 10 (commit ``87834fd``) and run 11 (commit ``97d8800``), both at ``-j 5``, were
-stopped before they ended.
+run 17 (commit ``56c7418``, ``-j 6``), of run 15 (commit ``ba4f640``,
+``-j 6``) and of run 12 (commit ``7ecde4a``, ``-j 8``), and ended each
+time. A first run on run 15 at commit ``4fd59a6`` was stopped after 1 h 7
+min, once its slack check had failed only on the setup rows that
+``signoff/pending`` still held when it started. Earlier runs on run 10
+(commit ``87834fd``) and run 11 (commit ``97d8800``), both at ``-j 5``,
+were stopped before they ended.
+
+Run 17
+------
+
+The run on run 17 (commit ``56c7418``, whose layout code is that of
+``63b9ca5``; ``-j 6``, ``--record``) took 3 h 58 min, beside the CI run on the
+same commit for its first 85 minutes, and ended with::
+
+    SIGNOFF FAIL sfu (not signed off): 26 passed; failed: ir; open: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========  =======  ==========================================================
+check        verdict  notes
+===========  =======  ==========================================================
+lock         PASS
+size         PASS     107,023 synthesized cells
+design       PASS
+structure    PASS     3,844 latches and 56 unread input bits listed
+bench        PASS     twelve runs, with the BIST entry and status cases
+coverage     PASS     99.79% of lines, 99.30% of branches (figures of the CI
+                      run on the same RTL and bench)
+placement    PASS
+grid         PASS
+equiv        PASS     final netlist against the synthesized one
+gatesim      PASS     24 of 24
+crossings    OPEN     12 of 13; reset/rst_n on its ``tool:`` row (96 points)
+rtl          PASS     729 of 100,706 compare points rest on random cycles
+lvs          PASS
+macros       PASS
+drc          PASS     on 182 of the die's 910 windows
+mutants      PASS     30 of 30, and 19 of 20 control mutants (109 survives)
+power        PASS     158.3 mW
+parasitics   PASS
+electrical   PASS     25 of 25
+slack        PASS     84 of 84; setup +18.4 ps (capture, SS), hold +7.7 ps
+                      (FF), shift setup +306.0 ps
+corners      PASS
+ir           FAIL     VSS 2.4204% (16.9 mV) against 2.4% at rebuffer25208
+                      (276.6, 188.5); VDD 2.13%
+clocks       PASS     32 of 32
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+routing      PASS     every net routed, no open or short
+goals        PASS
+===========  =======  ==========================================================
+
+The drop on VSS is highest at the east end of one row of the band, beside
+a macro's halo, where a trunk buffer and a delay buffer of the tree stand
+among hold and repair buffers; sixteen cells there are over the limit by
+at most 0.14 mV. The row ``sfu:ir:drop/VSS`` was added to
+``signoff/pending`` while the run was still in its timing audits, after
+the ir check had failed. Run 15 read 2.08% on VSS. The crossings item is
+the ``tool:`` row tried again on version 1.6d. The run wrote its figures to
+``runs/signoff.csv`` in place of run 15's.
 
 Run 15
 ------
