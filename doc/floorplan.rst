@@ -12,9 +12,8 @@ spread over the whole block.
 
 The kit gives the SRAM macros a typical Liberty view only, so every figure on
 this page that depends on a macro (read delay, macro power, IR drop) is an
-estimate. Figures from a run name the run. The first synthesis, floorplan
-and placement have run at LANES = 4. No clock tree, routing or power
-analysis has run yet, so the clock, power and IR figures are budgets.
+estimate. Figures from a run name the run; the others are the budgets that
+the floorplan was drawn to.
 
 Outline
 -------
@@ -30,10 +29,9 @@ um2 the core is::
    width     = 4/3 x height, rounded to whole sites (0.054 um)
 
 The die adds a margin of four rows (1.08 um) on every side. The outline is
-fixed since the RTL freeze (commit ``885c1d3``), where the frozen netlist's
-19,239 um2 of cells give 950 rows and 6,333 sites. ``flow/settings.tcl``
-holds these two numbers, and the floorplan script takes them in place of the
-formula.
+fixed on the frozen netlist at commit ``885c1d3``, whose 19,239 um2 of cells
+give 950 rows and 6,333 sites. ``flow/settings.tcl`` holds these two numbers,
+and the floorplan script takes them in place of the formula.
 
 ==============================  ==============  ===============  ===============
 case                            cells (um2)     core (um)        die (um)
@@ -304,8 +302,8 @@ measurement beat        3 x 24 + 3 x 16 + 16 + 12 + 12              160 bits
 window                  16 x (12 + 1 + 3 + 16)                      512 bits
 surfel record           1 + 3 x 24 + 3 x 10 + 8 + 9 + 8             128 bits
 in-flight set           32 x LANES + 6 + 2 + 2                      138 at four lanes
-slot span               check at -3 to after the write at 22        about 26 cycles
-slots per lane          26 / 4 gives 7, plus one for contention     8
+slot span               admission at -4 to after the write at 24    about 28 cycles
+slots per lane          28 / 4 gives 7, plus one for contention     8
 bank load               4 reads and 1 write a cycle, 16 banks       5/16 at four lanes
 memory BIST             10N x 256 x 2 backgrounds, under 20,000     5,120 cycles, 5,130
                                                                     from quiet to done

@@ -157,9 +157,10 @@ event                   timing
 append event            ``evt_valid`` rises 25 cycles after the cycle in which the
                         measurement beat is taken, if its window was taken in an
                         earlier cycle, and otherwise 26 cycles after the cycle in
-                        which the window is taken (no other traffic, event FIFO
-                        empty). The event is made once the append's bank write
-                        is granted.
+                        which the window is taken, plus one cycle for each
+                        candidate after the first that the depth gate keeps (no
+                        other traffic, event FIFO empty). The event is made once
+                        the append's bank write is granted.
 map-manager response    a few cycles after the request; an evict waits as long as
                         its index is in flight. ``mm_req_ready`` rises in the cycle
                         after the response is taken.

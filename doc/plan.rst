@@ -590,7 +590,8 @@ configuration beats included.
 The controller waits until the engine has been quiet for two cycles (every
 pipeline empty, the in-flight set empty, the event FIFO drained and no
 map-manager response waiting to be taken), then takes all 25 macros and runs
-March C- with two data backgrounds on all of them at once:
+March C- with the data backgrounds that TEST_SEL selects (both after reset)
+on all of them at once:
 
 .. code-block:: text
 
