@@ -428,7 +428,7 @@ puts "clock tree: [llength $branch_cells] branch cells"
 
 # Trunk
 #
-# A root buffer beside the controller's OR drives a tree that quarters the box of the branch
+# The controller's OR drives a tree that quarters the box of the branch
 # cells at every level, three times, down to taps over boxes of about 43 x 32 um that drive
 # up to eight branch cells each. The node of a box stands at its point nearest to the node
 # above, so that every path from the root runs straight towards its sinks and the farthest
@@ -499,9 +499,7 @@ set ys [lmap entry $branch_cells { lindex $entry 2 }]
 set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 set quarter_buffers {}
 lassign [$root_gate getLocation] root_x root_y
-set root_buffer [new_buffer $clock_root_buffer $root_x $root_y clktrunk]
-reconnect [$root_buffer findITerm A] $root_net
-quarter_tree [output_net $root_buffer] $root_x $root_y $box $branch_cells $levels
+quarter_tree $root_net $root_x $root_y $box $branch_cells $levels
 puts "clock tree: [llength $clock_cells] cells placed"
 
 legalize_tree
@@ -602,6 +600,56 @@ foreach inst $clock_cells { $inst setDoNotTouch 1 }
 # Scan chains again, now with a lockup latch between tree branches too, and the latches placed.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 legalize_tree
+
+# A leaf cell whose sinks all come 10 ps or more before the latest sink below its branch cell
+# gets a BUFx4f ahead of it, about 10 ps, which narrows the spread under each branch. The
+# lockup latches are on their leaves by now, so their load is counted. A buffer that, once
+# legalized, brings its leaf's sinks later than that latest sink is taken out again, so that
+# the round never sets a new latest sink.
+estimate_parasitics -placement
+set leaf_delay BUFx4f_ASAP7_75t_SL
+set leaf_short 10
+set padded 0
+set pads {}
+foreach entry $branch_cells {
+    set net [output_net [[lindex $entry 0] getInst]]
+    if {$net eq ""} continue
+    set ends {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set end [latest_below $load]
+        if {$end ne ""} { lappend ends [list $load $end] }
+    }
+    if {![llength $ends]} continue
+    set latest [tcl::mathfunc::max {*}[lmap end $ends { lindex $end 1 }]]
+    foreach end $ends {
+        lassign $end load arrival
+        if {$latest - $arrival < $leaf_short} continue
+        lassign [item $load] iterm x y
+        set buffer [new_buffer $leaf_delay $x $y clkdelay]
+        reconnect [$buffer findITerm A] $net
+        reconnect $load [output_net $buffer]
+        $buffer setDoNotTouch 1
+        lappend pads [list $buffer $load $net $latest]
+        incr padded
+    }
+}
+legalize_tree
+estimate_parasitics -placement
+set unpadded 0
+foreach pad $pads {
+    lassign $pad buffer load net latest
+    set end [latest_below $load]
+    if {$end eq "" || $end <= $latest} continue
+    set padded_net [output_net $buffer]
+    reconnect $load $net
+    set clock_cells [lsearch -all -inline -not -exact $clock_cells $buffer]
+    $buffer setDoNotTouch 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $padded_net
+    incr unpadded
+}
+puts "clock tree: leaf round, $padded buffers, [expr {$padded - $unpadded}] kept"
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 read_sdc [dict get $sdc_files func]

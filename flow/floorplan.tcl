@@ -163,6 +163,21 @@ place_fixed $inst $x $y R0
 # No standard cell within the halo of a macro or over it.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Southwest zone: the floorplan rules keep clock sinks out of the 60 um (Manhattan) next to
+# the southwest corner, the far end of the clock tree. East of the intake channel only window
+# macros lie in it. Over the channel, placement blockages in bands of $zone_band um cover the
+# part within $zone_blockage_radius um of the corner, each band as far east as its lower edge
+# lies in that part.
+for {set y 0.0} {$y < $zone_blockage_radius} {set y [expr {$y + $zone_band}]} {
+    set left $core_left
+    set bottom [expr {max($y, $core_bottom)}]
+    set right [expr {min($window_left, $zone_blockage_radius - $y)}]
+    set top [expr {min($y + $zone_band, $zone_blockage_radius)}]
+    if {$right <= $left || $top <= $bottom} continue
+    create_blockage -region [list $left $bottom $right $top] {*}$zone_blockage
+}
+puts "floorplan: southwest zone blockage [llength [$block getBlockages]] bands, $zone_blockage"
+
 # pins
 set pin_length 0.5
 

@@ -55,6 +55,11 @@ set site_width 0.054
 set macro_halo 2.0
 set window_gap 1.0
 set bank_channel 14.0
+# placement blockages over the intake channel's part of the southwest zone: their reach
+# from the corner (Manhattan), band height and options
+set zone_blockage_radius 48.0
+set zone_band 5.0
+set zone_blockage {-soft}
 
 # routing
 # The router's own wires start at M2: its M1 wires merge with the cells' M1 pins and leave
