@@ -90,13 +90,14 @@ No clock sink may lie within 60 um (Manhattan) of the southwest corner, the
 far end of the clock tree. East of the intake channel only the window macros'
 bodies lie in that zone, and the intake channel must carry a placement
 blockage over its own part of it. The lowest W0 macro has its read-data pins
-in its southern 12.3 um, so the blockage moves their registers a little north
-of the pins. The first placement had no blockage, and 363 scan flops of the
-window buffer sat in the zone. The flow still has none: on run 17, 318
-registers of window macro 0's read-data wrapper stand in the zone, which the
-floorplan check reports as an open rule. Soft blockages in 5 um bands
-cleared the zone in a trial, but the registers they moved north became the
-tree's latest sinks and the insertion grew by 12 ps.
+in its southern 12.3 um, so the blockage moves their registers north of the
+pins. The floorplan script covers the channel with soft blockages in 5 um
+bands out to 48 um from the corner. On run 20, 154 registers of window macro
+0's read-data wrapper stand between 48 and 60 um from the corner, which the
+floorplan check reports as an open rule. Blockages out to 60 um clear the
+zone, but the registers they move north in the channel lengthen the far
+paths of the tree, which then misses its limits (383.8 ps insertion and
+64.6 ps skew at SS in a trial).
 
 ===================  =============  ===============  =======  ===============
 region               planned (um)   first synthesis  planned  first placement
@@ -148,7 +149,7 @@ it. Bank 7 fills that corner, so the nearest rows to the pins are at the
 north end of the pin channel between banks 6 and 7, about 20 um away. The
 clock controller (see :doc:`plan`, Clock root) and the buffers of both
 clock pins are moved to the ``clk`` pin after global placement and
-legalized there, 21.3 um from the pins on run 17. Left to placement, they
+legalized there, 19.9 um from the pins on run 20. Left to placement, they
 were drawn up to 160 um west, towards the test controls, and the tree's
 insertion grew by 11 to 64 ps. The architecture asks for the clock root
 within 10 um of the pins, which this floorplan cannot give, so the
@@ -186,10 +187,14 @@ levels of quarters, with a repeater every 150 um, ends in taps, and below
 each tap a region gate copy or a stage buffer drives the word gates and leaf
 buffers of its registers. The router does not keep a double-width rule in
 this kit, so the trunk runs at single width on M6 and M7.
-The layout handed off, run 17, reads 384.7 ps of insertion at SS and 273.5 ps at FF.
-The 40 ps of the root are about 80 ps there, since the port's buffer, the
-controller's gate and its OR come first, and the last buffer and gates take
-about 85 ps.
+The controller's OR drives the first quarters itself. Delay buffers ahead of
+the quarters and branch cells pad the paths near the root, and after the
+scan stitch a BUFx4f goes ahead of each leaf cell 10 ps or more ahead of the
+latest sink below its branch cell, unless it makes that leaf later still.
+The layout handed off, run 20, reads 374.3 ps of insertion and 54.0 ps of
+skew at SS, and 265.4 ps and 51.5 ps at FF. The 40 ps of the root are about
+70 ps there, since the port's buffer, the controller's gate and its OR come
+first, and the last buffer and gates take about 80 ps.
 
 Clock gates sit at the taps of the tree, where each replaces a buffer level
 rather than adding one, so gating costs nothing beyond the last-stage 60 ps.

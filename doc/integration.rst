@@ -20,8 +20,7 @@ corner and ``test_clk`` beside it. The block's own tree starts at the on-chip
 clock controller next to the pins, and its insertion delay from the ``clk``
 pin is specified at most 380 ps at the slow corner, to balance with the
 neighbouring blocks.
-The layout handed off, run 17, reads 384.7 ps at SS, 4.7 ps over that
-limit, and 273.5 ps at FF.
+The layout handed off, run 20, reads 374.3 ps at SS and 265.4 ps at FF.
 
 ``tck`` is asynchronous to ``clk``. All crossings between them inside the
 block are synchronized, so the two need no relation at the top.

@@ -34,9 +34,10 @@ run    commit        LANES  stage       cells     WNS (ps)   TNS (ns)      hold 
 15     ``4fd59a6``   2      ECO         107,845   +6.5       0             +8.4    230       0               51,500
 16     ``cc271ab``   2      ECO         109,704   +17.7      0             +7.8    142       0               51,681
 17     ``63b9ca5``   2      ECO         107,023   +18.5      0             +8.1    234       0               51,427
+20     ``9b4da4b``   2      ECO         107,023   +16.6      0             +8.0    241       0               51,427
 =====  ============  =====  ==========  ========  =========  ============  ======  ========  ==============  ===============
 
-Run 17 is the design of record. Run 10 changed only the clock tree stage
+Run 20 is the design of record. Run 10 changed only the clock tree stage
 from run 9; it was first made on a branch (commit ``2114d6a``) and rebuilt
 from an empty build folder at commit ``2283771``, with the same figures.
 Run 11 times the port budgets as sign-off does, keeps a buffer at the clock
@@ -57,6 +58,13 @@ Run 17 lays out the RTL after the BIST entry and status repair (commit
 global placement. It meets the placed bar (+2.5 ps) and misses the tree's
 limits at SS (384.7 ps insertion, 60.8 ps skew); four tree trials on the same
 netlist did no better (:doc:`bist_repair`).
+Run 20 puts placement blockages over the intake channel within 48 um of
+the southwest corner (154 registers in the zone), leaves out the root
+buffer and pads early leaves after the scan stitch, taking out a pad that
+sets a later sink. It meets the tree's limits at both corners (374.3 ps and
+54.0 ps at SS); its placed WNS is -63.9 ps, on a lane path in the band
+(:doc:`southwest_zone`, with trials A to H; runs 18 and 19 are tree trials
+in :doc:`bist_repair`).
 
 A placement trial on the same netlist (commit ``f6b4fb5`` with one setting
 of the layout tool's own added to ``tools/layout_settings.tcl``, which lets
@@ -70,7 +78,8 @@ Records: :doc:`first_synthesis`, :doc:`lanes_setting`, :doc:`first_placement`,
 :doc:`tree_and_repair`, :doc:`rule_markers`, :doc:`clock_gate_copies`,
 :doc:`port_reference`, :doc:`tree_trials`, :doc:`whole_signoff`,
 :doc:`power_grid_straps`, :doc:`clock_trunk`, :doc:`node_spacing`,
-:doc:`rail_stubs`, :doc:`synthesis_aim`, :doc:`bist_repair`.
+:doc:`rail_stubs`, :doc:`synthesis_aim`, :doc:`bist_repair`,
+:doc:`southwest_zone`.
 
 Equivalence
 -----------

@@ -115,6 +115,11 @@ stage of ``flow/cts.tcl``), not in the flow. Of sign-off, only the ir
 check has run on run 19 (``--only ir``, ``-j 4``): VDD 2.18% and VSS 1.97%,
 where run 17 read 2.13% and 2.42%.
 
+The change went into the flow with run 20, together with placement
+blockages over the southwest zone and a take-out of leaf pads that set a
+later sink (:doc:`southwest_zone`). ``runs/tree19.patch`` applies to
+``flow/cts.tcl`` at commit ``56c7418``.
+
 Run 17, routed (flow reports and own checks):
 
 ====================================  ==============  ==============
