@@ -2,13 +2,65 @@ Whole sign-off runs
 ===================
 
 ``signoff run signoff/sfu.toml --record`` ran whole on the routed design of
-run 17 (commit ``56c7418``, ``-j 6``), of run 15 (commit ``ba4f640``,
+run 20 (commit ``e0f52aa``, ``-j 6``), of run 17 (commit ``56c7418``,
+``-j 6``), of run 15 (commit ``ba4f640``,
 ``-j 6``) and of run 12 (commit ``7ecde4a``, ``-j 8``), and ended each
 time. A first run on run 15 at commit ``4fd59a6`` was stopped after 1 h 7
 min, once its slack check had failed only on the setup rows that
 ``signoff/pending`` still held when it started. Earlier runs on run 10
 (commit ``87834fd``) and run 11 (commit ``97d8800``), both at ``-j 5``,
 were stopped before they ended.
+
+Run 20
+------
+
+The run on run 20 (commit ``e0f52aa``, whose layout code is that of
+``9b4da4b``; ``-j 6``, ``--record``) took 3 h 18 min, beside the CI run on the
+same commit for its first 85 minutes, and ended with::
+
+    SIGNOFF OPEN sfu (not signed off): 27 passed; open: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========  =======  ==========================================================
+check        verdict  notes
+===========  =======  ==========================================================
+lock         PASS
+size         PASS     106,998 synthesized cells
+design       PASS
+structure    PASS     3,982 latches and 56 unread input bits listed
+bench        PASS     twelve runs
+coverage     PASS     99.79% of lines, 99.30% of branches
+placement    PASS
+grid         PASS
+equiv        PASS     final netlist against the synthesized one
+gatesim      PASS     24 of 24
+crossings    OPEN     12 of 13; reset/rst_n on its ``tool:`` row (94 points,
+                      the BIST controller's clock-gate enables first)
+rtl          PASS     737 of 101,097 compare points rest on random cycles
+lvs          PASS
+macros       PASS
+drc          PASS     on 182 of the die's 910 windows
+mutants      PASS     30 of 30, and 19 of 20 control mutants (109 survives)
+power        PASS     161.4 mW
+parasitics   PASS
+electrical   PASS     25 of 25
+slack        PASS     84 of 84; setup +21.2 ps (func, capture and bist, SS),
+                      hold +7.8 ps (FF), shift setup +311.0 ps
+corners      PASS
+ir           PASS     VDD 2.34% (16.4 mV), VSS 1.94%, against 2.4%
+clocks       PASS     32 of 32
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+routing      PASS     every net routed, no open or short
+goals        PASS
+===========  =======  ==========================================================
+
+The drop on VDD is highest at two trunk buffers of the tree
+(``clktrunk_1815`` and ``clktrunk_1830``) in the top row of the core at
+x 177 um, where the tree's first quarter buffers stand; the margin is
+0.06% of the supply. The crossings item is the ``tool:`` row tried again
+on version 1.6d. The run wrote its figures to ``runs/signoff.csv`` in
+place of run 17's.
 
 Run 17
 ------
